@@ -42,8 +42,8 @@ run_section "model tests" python3 -m pytest -q tests/model
 run_section "case check" model/check_cases.sh
 run_section "documents" check_documents
 run_section "unit benches" make unit
-run_section "signoff lock, design, bench and mutants" \
-    signoff run signoff/fansipan_vaa.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+run_section "signoff lock, design, bench, coverage and mutants" \
+    signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 run_section "flow through global placement" make ci-place
 run_section "signoff early on the placed database" \
     signoff run signoff/fansipan_vaa.toml --early build/flow/gpl/fansipan_vaa.odb --out build/signoff/early

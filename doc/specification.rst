@@ -602,9 +602,11 @@ With the height rounded up to 371 rows of 0.27 um and the width to whole sites, 
 core is 219.834 x 100.170 um (aspect 2.195, 52.0% utilization). A margin of 2.16 um
 on each side makes the die 224.154 x 104.490 um.
 
-The outline is fixed at RTL freeze, which has not been declared yet. Until then each
-further 1,000 um2 of cells widens the core by about 9.4 um and raises it by about
-4.3 um.
+The outline is fixed at RTL freeze, from the frozen netlist's area as above: a core
+of 219.834 x 100.170 um and a die of 224.154 x 104.490 um. The floorplan script sets
+these figures and no longer derives them from the netlist; it prints the starting
+utilization that the current netlist gives in the fixed core, and the core that the
+computation above would give it, so that a later change of area shows.
 
 Macro placement
 ~~~~~~~~~~~~~~~

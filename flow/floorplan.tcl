@@ -2,6 +2,11 @@
 source flow/settings.tcl
 
 # Floorplan settings
+# The outline is fixed at RTL freeze. It was computed from the frozen netlist's
+# area at 52% starting utilization and a 2.2:1 rectangle (the specification's
+# Floorplan, Outline), and is reported against the current netlist below.
+set core_width 219.834
+set core_height 100.170
 set utilization 0.52
 set aspect_ratio 2.2
 set core_margin 2.16
@@ -46,7 +51,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 source flow/scan_replace.tcl
 
-# Outline from the cell and macro areas
+# Starting utilization of the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -65,9 +70,19 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
+# The computation that gave the fixed outline, repeated on the current netlist
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set computed_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set computed_width [expr {ceil($core_area / $computed_height / $site_width) * $site_width}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.1f%% of the fixed %.3f x %.3f um core" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $core_width $core_height]
+puts [format "floorplan: this netlist alone would give a %.3f x %.3f um core" $computed_width $computed_height]
+foreach {name length unit} [list width $core_width $site_width height $core_height $row_height] {
+    set steps [expr {$length / $unit}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        error "floorplan: core $name $length um is not a whole number of ${unit}-um steps"
+    }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -52,6 +52,19 @@ is not yet the signed-off database that the figure is meant for.
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
 
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit 02f6138: rtl/ has not changed since then. The back-end
+runs since (final-1 and later) called for no RTL change, as their misses lie in the clock tree,
+repair and routing. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message. From freeze on, `make test`, and so CI, runs `signoff`'s coverage
+check (90% of lines and branches).
+
+The outline is fixed at freeze, in flow/floorplan.tcl and in the specification (Floorplan,
+Outline): a **core of 219.834 x 100.170 um** and a **die of 224.154 x 104.490 um**, computed from
+the frozen netlist's 6,733 um2 of cells after scan replacement plus 4,716 um2 of macros, at 52%
+starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sites).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -78,7 +91,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make test`, which CI (.ci/run) calls after installing what it needs. It
 runs the model tests, the check of the generated cases, the documents' check, the unit
-benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,mutants`, the flow
+benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its sanity assertions, `signoff run --early` on that database,
 and the floorplan and scan check.
 
