@@ -118,13 +118,21 @@ test:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
-# Every stage to GDS, the whole sign-off run and the project's own checks
+# Every stage to GDS and the post-route ECO, the whole sign-off run on the
+# ECO's database and GDS (SIGNOFF_STAGE=final judges the routed one before the
+# ECO), and the project's own checks. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
-signoff: gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN); \
+SIGNOFF_STAGE ?= eco
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) \
+		--out $(SIGNOFF_OUT); \
 	verdict=$$?; \
-	$(MAKE) -k scan-shift reset-x window-report check-predictor-loop check-floorplan-final \
-		check-slvt-final check-utilization-final; \
+	$(MAKE) -k scan-shift reset-x window-report check-predictor-loop check-floorplan-$(SIGNOFF_STAGE) \
+		check-slvt-$(SIGNOFF_STAGE) check-utilization-$(SIGNOFF_STAGE) \
+		WINDOW_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 

@@ -29,8 +29,9 @@ DROUTE_INPUTS := $(FLOW)/groute/$(DESIGN).odb flow/settings.tcl flow/droute.tcl 
 FINISH_INPUTS := $(FLOW)/droute/$(DESIGN).odb flow/settings.tcl flow/finish.tcl \
 	constraints/$(DESIGN).sdc
 GDS_INPUTS := $(FLOW)/final/$(DESIGN).def flow/gds.py
+ECO_PARASITICS := build/signoff/final_parasitics/parasitics
 ECO_INPUTS := $(FLOW)/final/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
-	constraints/$(DESIGN).sdc flow/gds.py
+	constraints/$(DESIGN).sdc flow/gds.py $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 $(FLOW)/cts.inputs: $(CTS_INPUTS) FORCE
 $(FLOW)/groute.inputs: $(GROUTE_INPUTS) FORCE
@@ -55,6 +56,14 @@ $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).def $(FLOW)/final/$(DESIGN).
 $(FLOW)/final/$(DESIGN).gds: $(FLOW)/gds.inputs
 	$(call run_stage,gds,$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd flow_home=$(FLOW_HOME) \
 		-rd def_file=$(FLOW)/final/$(DESIGN).def -rd gds_file=$@)
+
+# Sign-off's extraction of the routed database, which the ECO repairs against.
+# The check passes or fails on its own; the ECO needs only its SPEF files.
+$(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).gds
+	@mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(BACKEND_THREADS) --out $(ECO_PARASITICS:/parasitics=) \
+		> build/signoff/final_parasitics.log 2>&1 || tail -20 build/signoff/final_parasitics.log
+	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 
 # ECO on sign-off parasitics, streamed in the same run
 $(FLOW)/eco/$(DESIGN).gds $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN).def $(FLOW)/eco/$(DESIGN).v &: \

@@ -123,6 +123,54 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $trunk_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
+# Clock buffers near their loads
+# Where the centroid of a tree buffer's loads falls on a macro, legalization
+# puts the buffer beside the macro's halo. The leaves of predictor/head_clock
+# ended up west of the gap table, 56 to 97 um from their registers in the pin
+# strip east of it, and those clock pins reached 137.7 ps of slew at TT
+# against 60 ps in run final-1. Each buffer that far from its loads is moved
+# onto the load nearest their centroid and legalized there.
+set buffer_reach 20.0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set load_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set load_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        lappend loads [list $load_x $load_y [$iterm getInst]]
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    if {[llength $loads] == 0} continue
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+    if {$distance <= $buffer_reach} continue
+    set nearest ""
+    foreach load $loads {
+        lassign $load load_x load_y load_inst
+        set gap [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $load_inst
+            set best $gap
+        }
+    }
+    $inst setLocation {*}[$nearest getLocation]
+    $inst setPlacementStatus PLACED
+    puts [format "cts: %s moved %.1f um to %s, beside its loads" [$inst getName] $distance [$nearest getName]]
+    incr moved
+}
+puts "cts: $moved tree buffers moved to their loads"
+detailed_placement
+
 # SRAM clocks on the register tree
 # Each macro gets a buffer of its own, fed from the net one level above the
 # nearest leaf buffer of the ungated core_clk tree. Its clock then arrives

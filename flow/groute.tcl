@@ -11,7 +11,11 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
 set setup_margin 5
-set hold_margin 8
+
+# Hold came out 12.6 ps worse at FF after extraction than this stage's
+# estimate in run final-1 (+7.2 ps here, -5.4 ps at sign-off), so the margin
+# covers that shift as well as the 8 ps it had.
+set hold_margin 20
 set out $build_dir/groute
 file mkdir $out
 
@@ -59,9 +63,11 @@ estimate_parasitics -global_routing
 set timing_lines [corner_timing routed]
 
 # Repair with global-route parasitics
-# Only the nets that the repair touches are routed again.
+# Only the nets that the repair touches are routed again. Slew and load are
+# repaired with a 10% margin, since extracted wires come out a little slower
+# than these estimates (up to 0.345 ns against 0.32 ns in run final-1).
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,15 +2,16 @@
 include = "signoff/fansipan_vaa.limits.toml"
 design = "design.json"
 
-# The stage whose database is judged; an earlier one (-D stage=groute) serves
-# the netlist checks before routing is done
+# The stage whose database and GDS are judged: final, or eco after the
+# post-route ECO; an earlier one (-D stage=groute) serves the netlist checks
+# before routing is done
 [vars]
 stage = "final"
 
 [files]
 synth = "build/flow/synth/fansipan_vaa.v"
 odb = "build/flow/$stage/fansipan_vaa.odb"
-gds = "build/flow/final/fansipan_vaa.gds"
+gds = "build/flow/$stage/fansipan_vaa.gds"
 
 [[mode]]
 name = "func"
