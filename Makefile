@@ -139,3 +139,4 @@ signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds
 include checks/checks.mk
 include checks/scan.mk
 include flow/backend.mk
+include flow/views.mk

@@ -144,29 +144,69 @@ of the block comes from the workload run and is reported with the hand-off.
 Deliverables
 ------------
 
-The hand-off views are built at the end of the flow, which does not reach them yet.
+``make views`` writes the hand-off views into ``build/views/`` from the database
+of the post-route ECO, and ``make check-views`` holds them against each other and
+against that database.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - View
      - Use
-   * - GDS
+   * - ``fansipan_vaa.gds``
      - Layout for the chip's assembly and checks.
-   * - LEF abstract
-     - Outline, pins and obstructions for chip floorplanning and routing.
-   * - Liberty, SS and FF
-     - Timing of the block for chip setup (SS) and hold (FF) analysis.
-   * - Verilog netlist
-     - The final netlist for chip simulation and equivalence.
-   * - SPEF
-     - Extracted parasitics of the block.
-   * - SDC
-     - The block's constraints, by mode.
+   * - ``fansipan_vaa.lef``
+     - Abstract with outline, pins and obstructions for chip floorplanning and
+       routing. Every layer from M1 to M9 is blocked over the extent of the block's
+       shapes.
+   * - ``fansipan_vaa_SS.lib``, ``fansipan_vaa_FF.lib``
+     - Timing models in ``func`` mode for chip setup (SS) and hold (FF) analysis.
+   * - ``fansipan_vaa.v``
+     - The final netlist for chip simulation and equivalence, without taps and
+       fill.
+   * - ``fansipan_vaa_SS.spef``, ``fansipan_vaa_FF.spef``
+     - Sign-off extraction of the block at each corner.
+   * - ``fansipan_vaa.sdc``, ``fansipan_vaa_shift.sdc``
+     - The block's constraints in ``func`` and ``shift`` mode.
 
 Every SRAM macro has only a typical Liberty view, so the block's SS and FF models
-carry a 10% derate on the SRAM arcs, and their SRAM figures are estimates.
+carry a 10% derate on the SRAM arcs, and their SRAM figures are estimates. In the
+models ``scan_en`` and ``test_mode`` have no arcs, because ``func`` holds them at 0.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+Each view is written by ``flow/views.tcl`` in an OpenROAD session of its own. The
+timing views are computed on sign-off's SPEF of their corner, and
+``VIEWS_PARASITICS`` must name the extraction of the same database
+(``VIEWS_STAGE``). Unless it names other files, the build runs sign-off's
+extraction on that database into ``build/signoff/views_parasitics/``. Two properties of ``write_timing_model`` decide how the models
+are made.
+
+With both corners loaded in one session, the fast model gets the slow corner's
+clock-to-output, and the chip would then miss hold violations at the block's
+outputs. Each model is therefore written in a session that loads only the
+libraries of its corner, together with the SRAMs' typical views.
+
+The driving cell of an input port is counted into every arc that starts there. On
+the clock ports that adds 10 to 30 ps at SS to every clock path of the model,
+which the chip counts a second time with its own clock driver. The models are
+therefore timed with ``build/views/work/model.sdc``, which the build makes from
+the project's SDC by deleting its ``set_driving_cell`` line. The build stops if
+the SDC has no such line or keeps one in another form.
+
+``write_timing_model`` also lists the supply ports as signal inputs, so the build
+turns ``VDD`` and ``VSS`` into ``pg_pin`` groups at the corner's voltage. The SDC
+views are written by ``write_sdc`` from a timed session, because the port budgets
+refer to the register nearest the mean clock arrival, which only timing can find.
+They need no script of the project.
+
+``make check-views`` requires the same pins with the same directions in the LEF,
+both models, the netlist and the database, and the LEF size equal to the die. Each
+model must carry the voltage and temperature of the kit's library of its corner,
+and every clock-to-output entry of the FF model must lie below 90% of the SS
+model's.
 
 Limitations
 -----------

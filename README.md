@@ -103,6 +103,7 @@ and the floorplan and scan check.
 | `make synth`, `make floorplan`, `make place` | runs the flow to that stage in build/flow/ |
 | `make cts`, `make groute`, `make droute`, `make finish`, `make gds` | the back end, from the stitched placement to GDS |
 | `make checks` | runs the project's checks on the latest databases |
+| `make views`, `make check-views` | writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into build/views/ from the ECO database, and checks that they agree |
 | `make signoff` | rebuilds everything to GDS, runs `signoff` on it and then the project's own checks |
 
 Each stage reruns only when the content of one of its inputs changes.
