@@ -132,7 +132,8 @@ signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds
 	verdict=$$?; \
 	$(MAKE) -k scan-shift reset-x window-report check-predictor-loop check-floorplan-$(SIGNOFF_STAGE) \
 		check-slvt-$(SIGNOFF_STAGE) check-utilization-$(SIGNOFF_STAGE) \
-		WINDOW_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef; \
+		WINDOW_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		SCAN_SHIFT_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 

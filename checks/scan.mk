@@ -32,8 +32,12 @@ define scan_check
 	exit $$status
 endef
 
-scan-shift: $(FLOW)/scan/$(DESIGN).odb
-	$(call scan_check,scan_shift,SCAN_ODB=$< $(OPENROAD) checks/scan_shift.tcl)
+# The shift simulation runs on the stitched netlist unless SCAN_SHIFT_ODB
+# names a later database (make signoff gives the one that it judges). The
+# chain order is the stitching stage's report either way.
+SCAN_SHIFT_ODB ?= $(FLOW)/scan/$(DESIGN).odb
+scan-shift: $(SCAN_SHIFT_ODB)
+	$(call scan_check,scan_shift,SCAN_ODB=$< SCAN_CHAINS=$(FLOW)/scan/chains.txt $(OPENROAD) checks/scan_shift.tcl)
 
 reset-x:
 	$(call scan_check,reset_x,RESET_X_RTL=rtl $(OPENROAD) checks/reset_x.tcl)

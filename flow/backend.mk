@@ -30,7 +30,7 @@ FINISH_INPUTS := $(FLOW)/droute/$(DESIGN).odb flow/settings.tcl flow/finish.tcl 
 	constraints/$(DESIGN).sdc
 GDS_INPUTS := $(FLOW)/final/$(DESIGN).def flow/gds.py
 ECO_PARASITICS := build/signoff/final_parasitics/parasitics
-ECO_INPUTS := $(FLOW)/final/$(DESIGN).odb flow/settings.tcl flow/eco.tcl \
+ECO_INPUTS := $(FLOW)/final/$(DESIGN).odb flow/settings.tcl flow/eco.tcl flow/eco_route.tcl \
 	constraints/$(DESIGN).sdc flow/gds.py $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 $(FLOW)/cts.inputs: $(CTS_INPUTS) FORCE
@@ -65,9 +65,37 @@ $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW)/final/$(DESIGN).o
 		> build/signoff/final_parasitics.log 2>&1 || tail -20 build/signoff/final_parasitics.log
 	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 
-# ECO on sign-off parasitics, streamed in the same run
+# ECO on sign-off parasitics: repair and placement, then detailed route and GDS
+# Should the router stop on a pin without access point (DRT-1231), the route
+# runs again with that pin's cell unrouted too, up to four times.
 $(FLOW)/eco/$(DESIGN).gds $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN).def $(FLOW)/eco/$(DESIGN).v &: \
 		$(FLOW)/eco.inputs
-	$(call run_stage,eco,{ $(BACKEND_OPENROAD) flow/eco.tcl && $(KLAYOUT) -zz -r flow/gds.py \
-		-rd design=$(DESIGN) -rd flow_home=$(FLOW_HOME) -rd def_file=$(FLOW)/eco/$(DESIGN).def \
-		-rd gds_file=$(FLOW)/eco/$(DESIGN).gds; })
+	$(call run_stage,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+	@pins=""; \
+	for attempt in 1 2 3 4 5; do \
+		log=$(FLOW)/eco/eco_route_$$attempt.log; \
+		echo "eco route, attempt $$attempt: log in $$log"; \
+		if ECO_UNROUTE_PINS="$$pins" $(BACKEND_OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
+			exit 0; \
+		fi; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | tail -1); \
+		if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
+		echo "eco route stopped on $$pin (DRT-1231)"; \
+		pins="$$pins $$pin"; \
+	done; \
+	exit 1
+	$(call run_stage,eco_gds,$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd flow_home=$(FLOW_HOME) \
+		-rd def_file=$(FLOW)/eco/$(DESIGN).def -rd gds_file=$(FLOW)/eco/$(DESIGN).gds)
+
+# Picture of a stage's layout from its DEF (the README's is drawn from the
+# signed-off stage: make layout-image IMAGE_STAGE=eco)
+IMAGE_STAGE ?= eco
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(ASAP7_LEF)/$(macro).lef)
+
+.PHONY: layout-image
+layout-image: $(FLOW)/$(IMAGE_STAGE)/$(DESIGN).def
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def_file=$< -rd "lefs=$(LAYOUT_LEFS)" \
+		-rd image=$(FLOW)/$(IMAGE_STAGE)/$(DESIGN).png

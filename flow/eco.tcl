@@ -3,13 +3,8 @@ source flow/settings.tcl
 
 set signal_layers M2-M7
 set clock_layers M4-M7
-set end_iteration 30
 set setup_margin 5
 set hold_margin 15
-set fill_cells {}
-foreach tag $vt_tags {
-    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
 set parasitics_dir build/signoff/final_parasitics/parasitics
 set out $build_dir/eco
 file mkdir $out
@@ -33,6 +28,7 @@ read_spef -corner ss $parasitics_dir/SS.spef
 read_spef -corner ff $parasitics_dir/FF.spef
 set_dont_use $dont_use_cells
 set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
@@ -94,13 +90,61 @@ proc port_register_offsets {corner} {
     return $offsets
 }
 
+# Clock pins far from their leaf
+# The tree builder's clusters can hold a register far from the rest: one
+# leaf at the south edge also drives ingress/beat_user[5], 97 um away, whose
+# clock pin reached 62.5 ps of slew at TT against 60 ps in run final-2. Each
+# register clock pin over 60 um from its driver gets a tree buffer of its own
+# beside it. Clock gates keep their place in the tree, since a buffer there
+# would delay their whole branch.
+global_route -start_incremental
+set far_limit 60.0
+set far_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
+set dbu [$block getDbUnitsPerMicron]
+set far_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} continue
+    set origin [$driver getBBox]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {(abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])) / double($dbu)}]
+        if {$distance > $far_limit} {
+            lappend far_pins $iterm $distance
+        }
+    }
+}
+set far_index 0
+foreach {iterm distance} $far_pins {
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $far_master far_clock_buffer_$far_index]
+    set near [odb::dbNet_create $block far_clock_net_$far_index]
+    $near setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $near
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $near
+    $buffer setLocation {*}[[$iterm getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s/CLK %.1f um from its driver on %s, behind far_clock_buffer_%d" \
+        [[$iterm getInst] getName] $distance [$net getName] $far_index]
+    incr far_index
+}
+
 # Port registers late enough
 # The port budgets count from the mean arrival of all registers, and the
 # tree's 1,536 window registers pull that mean up, so the earliest stream
 # port registers (ingress/beat_data, 33 ps early at global route) miss the
 # 30 ps window. Each leaf net's early port registers get a tree buffer of
 # their own, which delays their clock by about 20 ps.
-global_route -start_incremental
 set early_limit -22.0
 set delay_buffer BUFx12_ASAP7_75t_$primary_vt
 set early [dict create]
@@ -165,9 +209,9 @@ foreach inst $locked {
 # Wires of changed nets
 # Every net on a new, resized or moved cell loses its old wiring, so the
 # router builds it again from the new guides. So does every net on a cell
-# that abuts a changed one in its row: in the first ECO attempt (run eco-1)
-# the router stopped on a pin of such an untouched neighbour with no access
-# point (DRT-1231).
+# that touches a changed one in its row or the rows above and below: in the
+# first ECO attempt (run eco-1) the router stopped on a pin of such an
+# untouched neighbour with no access point (DRT-1231).
 set changed_nets [dict create]
 set changed_cells 0
 set changed_boxes {}
@@ -192,17 +236,13 @@ foreach inst [$block getInsts] {
     lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set neighbours 0
-set rows [dict create]
-foreach box $changed_boxes {
-    dict lappend rows [lindex $box 1] $box
-}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach changed [dict get $rows [$box yMin]] {
+    foreach changed $changed_boxes {
         lassign $changed x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1} {
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 - $row_height && [$box yMin] <= $y1 + $row_height} {
             unroute_nets_of $inst
             incr neighbours
             break
@@ -218,34 +258,5 @@ foreach net [dict values $changed_nets] {
 puts "eco: $changed_cells cells changed, $neighbours cells beside them or among them, [dict size $changed_nets] nets unrouted"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# Detailed route
-# Should the router still stop on a pin without access point (DRT-1231), that
-# pin's net loses its wiring too and the route runs again, at most 4 times.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set attempts 0
-while {[catch {detailed_route -droute_end_iter $end_iteration -output_drc $out/violations.rpt -verbose 1} message]} {
-    incr attempts
-    if {$attempts > 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error "eco: detailed route failed: $message"
-    }
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco: DRT-1231 names $pin_name, which is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    puts "eco: DRT-1231 on $pin_name, net [$net getName] unrouted, route again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# Fill and supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Hand-off views
-write_db $out/$design.odb
-write_def $out/$design.def
-write_verilog $out/$design.v
+# Checkpoint before detailed route (flow/eco_route.tcl)
+write_db $out/placed.odb

@@ -7,3 +7,7 @@ groute-1,188ded7,2026-12-22,global route,2.7,0.0,11.0 (SS) / 7.2 (FF),0,,22021,6
 droute-1,188ded7,2026-12-22,detailed route,,,,0,0,22021,64781,six router iterations (22202 to 0 violations); 77 minutes at 8 threads
 final-1,188ded7,2026-12-22,GDS and partial sign-off,-0.5,-0.5,-5.3 (SS) / -5.4 (FF),0,0,22021,64781,extracted parasitics; slack, clocks and electrical fail; drc and lvs pass
 eco-1,c88080e,2026-12-22,ECO detailed route (stopped),5.2 (estimate),,15.0 (FF estimate),,630 at stop,22021,,stopped in detailed route on DRT-1231 (pin without access point); no database written
+cts-2,3504476,2026-12-22,clock tree,5.0,0.0,19.2 (SS) / 11.6 (FF),,,22021,64426,rebuild from an empty build folder; 78 tree buffers moved onto their loads (predictor/head_clock leaves 56 to 97 um); insertion 338 ps mean at SS; port registers up to 39.6 ps before the mean
+groute-2,3504476,2026-12-22,global route,4.4,0.0,30.6 (SS) / 17.6 (FF),0,,22021,67345,hold margin 20 ps and repair_design slew margin 10%; no overflow
+droute-2,3504476,2026-12-22,detailed route,,,,0,0,22021,67345,seven router iterations (22314 to 0 violations); 75 minutes at 8 threads
+final-2,3504476,2026-12-22,fill and GDS,-3.5,-5.5,11.6 (SS) / -9.9 (FF),0,0,22021,67345,flow's own extraction (OpenRCX); 94.7% utilization with fill

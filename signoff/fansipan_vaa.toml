@@ -95,3 +95,14 @@ reason = "asynchronous reset pins, each sampled only by the two-flop reset synch
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch holds the last cfg_clk flop's bit for half a cycle where a scan chain passes into core_clk flops"
+
+# Outline fixed at RTL freeze: core 219.834 x 100.170 um, die 224.154 x 104.490 um
+[[goal]]
+figure = "core_area_um2"
+min = 22020
+max = 22022
+
+[[goal]]
+figure = "die_area_um2"
+min = 23421
+max = 23423
