@@ -11,3 +11,4 @@ cts-2,3504476,2026-12-22,clock tree,5.0,0.0,19.2 (SS) / 11.6 (FF),,,22021,64426,
 groute-2,3504476,2026-12-22,global route,4.4,0.0,30.6 (SS) / 17.6 (FF),0,,22021,67345,hold margin 20 ps and repair_design slew margin 10%; no overflow
 droute-2,3504476,2026-12-22,detailed route,,,,0,0,22021,67345,seven router iterations (22314 to 0 violations); 75 minutes at 8 threads
 final-2,3504476,2026-12-22,fill and GDS,-3.5,-5.5,11.6 (SS) / -9.9 (FF),0,0,22021,67345,flow's own extraction (OpenRCX); 94.7% utilization with fill
+signoff-2,3504476,2026-12-22,whole sign-off run (recorded),-3.47,-5.5,+5.7 (worst corner),0,0,22021,67345,SIGNOFF OPEN: 25 passed; setup, clock slew on 1 pin and signal slew on 18 pins at FF open in signoff/pending
