@@ -27,6 +27,12 @@ Hold at FF was 12.6 ps worse after extraction than the global-route estimate in 
 flow/groute.tcl repairs hold with a 20 ps margin in place of 8 ps. repair_design there now
 keeps a 10% slew and load margin, since extracted slews had reached 0.345 ns against 0.32 ns.
 
+The global route had no overflow, with M2 at 47.2%, M3 at 35.2%, M4 at 37.6%, M5 at 10.4%, M6
+at 26.9% and M7 at 0.4% of their adjusted capacity. Its congestion map of the window and
+predictor region (doc/images/window_congestion.png, from build/flow/groute/window_congestion.png)
+looks as in groute-1: 80 to 100% in the middle of the region, where the window's tap crossbars
+meet the predictor's multipliers, and 40 to 60% at its west and east ends.
+
 Results
 -------
 

@@ -24,9 +24,9 @@ M2 is where pin access and the followpin straps meet, so the run takes 0.50 ther
    Total          2858676        728986           25.50%             0 /  0 /  0
 
 The router needed two of its extra iterations to clear the overflow of the first pass, and the
-incremental route after repair left none. The congestion map of the window and predictor region (doc/images/window_congestion.png,
-scaled from build/flow/groute/window_congestion.png) shows the
-window and predictor region. The centre of the region, where the four tap crossbars of the
+incremental route after repair left none. The congestion map of the window and predictor
+region (build/flow/groute/window_congestion.png of this run; doc/images/window_congestion.png
+now holds the one of groute-2, runs/backend_second.rst) shows the window and predictor region. The centre of the region, where the four tap crossbars of the
 window meet the predictor's multipliers, runs at 80 to 100% of the adjusted capacity over
 about 60 by 35 um, and the region's west and east ends at 40 to 60%.
 

@@ -78,6 +78,8 @@ Not run or not judged
 
 drc ran on the 51 windows that the tool draws, not on the whole die, and the SRAM macros are
 black boxes there. The scan chains are not traced by the tool. The project's scan shift
-simulation (make scan-shift) passed on the stitched and on the clock-tree database, 16 chains
-of 273 or 274 flops, and the four-state reset check on the RTL (make reset-x) passed its 32
-items. Neither has run on the final-2 netlist yet.
+simulation passed its 34 items on the final-2 netlist
+(``make scan-shift SCAN_SHIFT_ODB=build/flow/final/fansipan_vaa.odb``): 16 chains of 273 or
+274 flops, each shifting a pattern in and out, with core_clk in step with cfg_clk and 2.5 ns
+behind it. The four-state reset check (make reset-x) passed its 32 items on the RTL; it has not
+run on a netlist.

@@ -52,6 +52,14 @@ registers. final-2 is the latest routed database, but it is not signed off.
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
 
+## Hand-off views
+
+`make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
+the signed-off stage into build/views/, and `make check-views` compares them. They were built
+from run final-2 (`make views check-views VIEWS_STAGE=final`), and the check passed its 15
+items. final-2 is not signed off, so these views are not yet the ones to hand off. The
+integration notes describe them.
+
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit 02f6138: rtl/ has not changed since then. The back-end
