@@ -90,61 +90,13 @@ proc port_register_offsets {corner} {
     return $offsets
 }
 
-# Clock pins far from their leaf
-# The tree builder's clusters can hold a register far from the rest: one
-# leaf at the south edge also drives ingress/beat_user[5], 97 um away, whose
-# clock pin reached 62.5 ps of slew at TT against 60 ps in run final-2. Each
-# register clock pin over 60 um from its driver gets a tree buffer of its own
-# beside it. Clock gates keep their place in the tree, since a buffer there
-# would delay their whole branch.
-global_route -start_incremental
-set far_limit 60.0
-set far_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
-set dbu [$block getDbUnitsPerMicron]
-set far_pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq ""} continue
-    set origin [$driver getBBox]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
-        set box [[$iterm getInst] getBBox]
-        set distance [expr {(abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])) / double($dbu)}]
-        if {$distance > $far_limit} {
-            lappend far_pins $iterm $distance
-        }
-    }
-}
-set far_index 0
-foreach {iterm distance} $far_pins {
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $far_master far_clock_buffer_$far_index]
-    set near [odb::dbNet_create $block far_clock_net_$far_index]
-    $near setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $near
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $near
-    $buffer setLocation {*}[[$iterm getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: %s/CLK %.1f um from its driver on %s, behind far_clock_buffer_%d" \
-        [[$iterm getInst] getName] $distance [$net getName] $far_index]
-    incr far_index
-}
-
 # Port registers late enough
 # The port budgets count from the mean arrival of all registers, and the
 # tree's 1,536 window registers pull that mean up, so the earliest stream
 # port registers (ingress/beat_data, 33 ps early at global route) miss the
 # 30 ps window. Each leaf net's early port registers get a tree buffer of
 # their own, which delays their clock by about 20 ps.
+global_route -start_incremental
 set early_limit -22.0
 set delay_buffer BUFx12_ASAP7_75t_$primary_vt
 set early [dict create]

@@ -3,8 +3,8 @@ Post-route ECO on final-2
 
 The ECO reads the routed database of final-2 with sign-off's extracted SS and FF parasitics,
 repairs slew, setup and hold, legalizes only the new and resized cells, unroutes the nets that
-they touch and routes again. Two attempts ran on final-2, both with the ECO scripts that
-commit 6193ac5 describes, and the first also with one step that was removed afterwards.
+they touch and routes again. Two runs were made on final-2, eco-2 and eco-3. eco-3 used the
+flow/eco.tcl and flow/eco_route.tcl that are committed now, and make eco rebuilds it.
 
 Repair
 ------
@@ -23,16 +23,36 @@ endpoints (96 hold buffers, +15.0 ps after)::
 Detailed route
 --------------
 
-The first attempt ran the route in the same session and caught the router's error to unroute
+Run eco-2 ran the route in the same session and caught the router's error to unroute
 the named pin's net and route again. The router stopped after its second pass with::
 
    [ERROR DRT-1231] Pin ingress/beat_data\[16\]$_DFF_P_/D does not have access point
    Error: eco.tcl, 241 eco: detailed route failed: DRT-1231
 
-The caught error carries only the message id, so the pin could not be read from it. The route
-then moved to flow/eco_route.tcl, which make runs from the ECO's checkpoint up to five times,
-each time with every net of the cells named by DRT-1231 so far unrouted. In the checkpoint the flop has the same neighbours as in final-2. Its D net kept its
-wiring, while its clock pin had moved to a new, unrouted leaf net (port_clock_delay_4) and its
-scan-enable net was unrouted as a neighbour's. The second attempt, with the neighbours in the
-rows above and below also unrouted (1,300 nets in all) and every net of this flop unrouted, was
-still running when this record was written.
+The caught error carries only the message id, so the pin could not be read from it. In eco-3 the route
+moved to flow/eco_route.tcl, which make runs from the ECO's checkpoint up to five times,
+each time with every net of the cells named by DRT-1231 so far unrouted. Its first attempt,
+with the cells in the rows above and below a changed cell also unrouted (1,300 nets in all),
+stopped on the same pin after its second pass, about 30 minutes in.
+
+In the checkpoint that flop has the same neighbours as in final-2. Its D net kept its wiring,
+while its clock pin had moved to a new, unrouted leaf net (port_clock_delay_4) and its
+scan-enable net was unrouted as a neighbour's. The second attempt unrouted every net of the
+flop as well. It passed the point where the first had stopped and ended clean after 45 minutes
+at 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 578.
+   [INFO DRT-0199]   Number of violations = 28.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+flow/gds.py then streamed the ECO's DEF to its own GDS. The whole ECO, with the failed first
+route, took about 85 minutes.
+
+Not yet run
+-----------
+
+Two further changes to the ECO were written but not run, since each would need another
+route of about 45 minutes: dropping the port-register step (sign-off passed the port-register
+items on final-2 without it), and giving each register clock pin more than 60 um from its leaf
+buffer a buffer of its own (11 pins on final-2, ingress/beat_user[5] at 97 um among them).

@@ -8,46 +8,45 @@ several channels share, predicts the empty positions from their neighbors, and s
 filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one flat level,
 `fansipan_vaa`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine SRAM macros.
 
-![Finished layout of run final-2](doc/images/final_layout.png)
+![Finished layout of run eco-3](doc/images/final_layout.png)
 
-Finished layout of run final-2 (back-end scripts of commit 3504476), a 219.834 x 100.170 um
-core, drawn from its DEF by `make layout-image IMAGE_STAGE=final`. Ingress is blue, predictor
-orange, window red, output packer purple, grid writer and reader green, register port brown,
-macros dark grey, and fill, taps and the flow's buffers light grey.
+Finished layout of run eco-3, the post-route ECO on run final-2 (back-end scripts of commit
+3504476, ECO of commit 6193ac5), a 219.834 x 100.170 um core, drawn from its DEF by
+`make layout-image`. Ingress is blue, predictor orange, window red, output packer purple, grid
+writer and reader green, register port brown, macros dark grey, and fill, taps and the flow's
+buffers light grey.
 
 **Status: not signed off.** One whole sign-off run, in both modes (`func`, `shift`) at every
-corner, was made on the routed database and GDS of run final-2 and recorded in runs/signoff.csv
-(runs/signoff_second.rst). It passed 25 checks and left three open, each with a row in
-signoff/pending: setup misses by 3.47 ps on 2 of 9,328 endpoints, one clock pin has 62.5 ps of
-slew at TT against 60 ps, and 18 pins of one window net exceed the 0.32 ns slew limit at FF by up
-to 6 ps. The post-route ECO that is to close them (flow/eco.tcl, flow/eco_route.tcl) has not yet
-given a routed database, so no sign-off ran on it (runs/eco_second.rst).
+corner, was made on the database and GDS of run eco-3 and recorded in runs/signoff.csv
+(runs/signoff_eco.rst). It passed 27 checks and left one open: setup at SS misses by 0.48 ps
+on 1 of 9,328 endpoints, a multiplier stage of the predictor, which stands in signoff/pending.
+The run before the ECO, on final-2, had also missed clock slew on one pin and signal slew on 18
+(runs/signoff_second.rst), and the ECO closed both (runs/eco_second.rst).
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | -3.47 ps on 2 of 9,328 endpoints (missed) | signoff slack on final-2 |
-| hold at SS and FF, 8 ps | slack >= 0 | +5.7 ps worst over all corners | signoff slack on final-2 |
-| clock slew at registers (ASAP7) | at most 60 ps at TT | 62.5 ps on 1 of 4,371 pins (missed) | signoff clocks on final-2 |
-| signal slew | at most 0.32 ns | 0.3264 ns on 18 pins at FF (missed) | signoff electrical on final-2 |
-| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on final-2 |
-| static IR drop | at most 3% per rail | ir passes (estimate: macro power is Liberty's plus the stated figures) | signoff ir on final-2 |
-| power on the workload | reported | 47.7 mW (estimate, as above) | signoff power on final-2 |
+| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | -0.48 ps on 1 of 9,328 endpoints (missed) | signoff slack on eco-3 |
+| hold at SS and FF, 8 ps | slack >= 0 | +14.2 ps worst over all corners | signoff slack on eco-3 |
+| clock slew at registers (ASAP7) | at most 60 ps at TT | passes on all 4,371 clock pins | signoff clocks on eco-3 |
+| signal slew | at most 0.32 ns | passes | signoff electrical on eco-3 |
+| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-3 |
+| static IR drop | at most 3% per rail | ir passes (estimate: macro power is Liberty's plus the stated figures) | signoff ir on eco-3 |
+| power on the workload | reported | 47.8 mW (estimate, as above) | signoff power on eco-3 |
 | clock insertion and port-register skew at SS | below 300 ps, below 30 ps | 338 ps mean insertion (missed), port registers up to 39.6 ps before the mean by the flow's estimate (missed); signoff's port-register items pass | cts-2, commit 3504476 |
 | SLVT share | at most 25% of cells | 5.5% | groute-2, commit 3504476 |
 | routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, nothing on M8 and M9 | groute-2, droute-2 |
 | predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the netlist of commit 140a371 |
-| throughput | 256 cycles per cell | 256 | signoff bench on final-2 |
-| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0% | floorplan of commit 5a81d4c, signoff goals on final-2 |
+| throughput | 256 cycles per cell | 256 | signoff bench on eco-3 |
+| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0% | floorplan of commit 5a81d4c, signoff goals on eco-3 |
 | size | about 50,000 placed cells | 67,345 after global route, 55,024 synthesized | groute-2, signoff size on final-2 |
-| coverage | 90% of lines and branches | 100.0% lines, 100.0% branches | signoff coverage on final-2 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on final-2 |
+| coverage | 90% of lines and branches | 100.0% lines, 100.0% branches | signoff coverage on eco-3 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on eco-3 |
 
-The window report (`make window-report`) on the routed database final-2 with the sign-off
-run's SS parasitics gives 16,849 window cells (1,536 flops) in a 147.8 x 80.2 um box, from
-(48.76, 2.16) to (196.56, 82.35) um, and +405.6 ps from the window slots to the multiplier
-registers. final-2 is the latest routed database, but it is not signed off.
+The window report (`make window-report`) on the ECO database eco-3 with the sign-off run's SS
+parasitics gives 16,852 window cells (1,536 flops) in a 147.8 x 80.2 um box, from (48.76, 2.16)
+to (196.56, 82.35) um, and +407.5 ps from the window slots to the multiplier registers.
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
