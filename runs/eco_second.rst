@@ -4,7 +4,7 @@ Post-route ECO on final-2
 The ECO reads the routed database of final-2 with sign-off's extracted SS and FF parasitics,
 repairs slew, setup and hold, legalizes only the new and resized cells, unroutes the nets that
 they touch and routes again. Two runs were made on final-2, eco-2 and eco-3. eco-3 used the
-flow/eco.tcl and flow/eco_route.tcl that are committed now, and make eco rebuilds it.
+flow/eco.tcl and flow/eco_route.tcl of commit 3f5c25e, and make eco rebuilds it.
 
 Repair
 ------

@@ -12,6 +12,6 @@ groute-2,3504476,2026-12-22,global route,4.4,0.0,30.6 (SS) / 17.6 (FF),0,,22021,
 droute-2,3504476,2026-12-22,detailed route,,,,0,0,22021,67345,seven router iterations (22314 to 0 violations); 75 minutes at 8 threads
 final-2,3504476,2026-12-22,fill and GDS,-3.5,-5.5,11.6 (SS) / -9.9 (FF),0,0,22021,67345,flow's own extraction (OpenRCX); 94.7% utilization with fill
 signoff-2,3504476,2026-12-22,whole sign-off run (recorded),-3.47,-5.5,+5.7 (worst corner),0,0,22021,67345,SIGNOFF OPEN: 25 passed; setup, clock slew on 1 pin and signal slew on 18 pins at FF open in signoff/pending
-eco-2,6193ac5,2026-12-22,ECO detailed route (stopped),5.0 (estimate),,15.0 (estimate),,476 at stop,22021,,stopped in its second router pass on DRT-1231 (ingress/beat_data[16]/D); the caught Tcl error names no pin; no database written
-eco-3,6193ac5,2026-12-22,ECO route and GDS,5.0 (estimate),,15.0 (estimate),,0,22021,,port-register clock step (72 registers) and 105 repair cells; route attempt 1 stopped on the same pin; attempt 2 with that flop's nets unrouted ended at 0 violations in 45 minutes
-signoff-3,6193ac5,2026-12-22,whole sign-off run on eco-3 (recorded),-0.48,-0.48,+14.2 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; setup on 1 endpoint open in signoff/pending
+eco-2,3504476,2026-12-22,ECO detailed route (stopped),5.0 (estimate),,15.0 (estimate),,476 at stop,22021,,stopped in its second router pass on DRT-1231 (ingress/beat_data[16]/D); the caught Tcl error names no pin; no database written
+eco-3,3f5c25e,2026-12-22,ECO route and GDS,5.0 (estimate),,15.0 (estimate),,0,22021,,port-register clock step (72 registers) and 105 repair cells; route attempt 1 stopped on the same pin; attempt 2 with that flop's nets unrouted ended at 0 violations in 45 minutes
+signoff-3,3f5c25e,2026-12-22,whole sign-off run on eco-3 (recorded),-0.48,-0.48,+14.2 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; setup on 1 endpoint open in signoff/pending

@@ -11,7 +11,7 @@ filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one
 ![Finished layout of run eco-3](doc/images/final_layout.png)
 
 Finished layout of run eco-3, the post-route ECO on run final-2 (back-end scripts of commit
-3504476, ECO of commit 6193ac5), a 219.834 x 100.170 um core, drawn from its DEF by
+3504476, ECO scripts of commit 3f5c25e), a 219.834 x 100.170 um core, drawn from its DEF by
 `make layout-image`. Ingress is blue, predictor orange, window red, output packer purple, grid
 writer and reader green, register port brown, macros dark grey, and fill, taps and the flow's
 buffers light grey.
