@@ -138,3 +138,18 @@ is 500 ps (build/checks/negative/fast_clock.sdc), it failed as it should::
 checks/utilization.tcl first counted fill cells together with taps, so on the finished layout
 it read 94.7% "with taps" and failed although the cells and taps fill 57.1% of the core. Fill
 now takes no part in utilization, and the finished layout reads 56.7% (57.1% with taps).
+
+checks/views.tcl (``make check-views``) compares the hand-off views with the database: the
+ports of the LEF, of both Liberty models and of the netlist, with their directions, the
+supply pins, the LEF size against the die, the absence of taps and fill in the netlist, each
+model's voltage and temperature against the kit's library of its corner, and FF clock-to-output
+at most 0.90 of SS in every table. On views built from a copy of the clock-tree database with
+estimated parasitics it passed its 15 items. With the SS model replaced by a copy from which the
+``cfg_ack`` pin group had been cut, it failed::
+
+   FAIL  liberty SS pins missing 1: cfg_ack
+   FAIL  liberty FF below SS ... failing: 2 arcs only in FF
+
+A model written with both corners loaded, a LEF with its size edited and a netlist written with
+its taps failed the matching items too. Built from run final-2 and from run eco-3 with
+sign-off's parasitics, the views passed all 15 items.

@@ -54,10 +54,10 @@ above 50,000 placed cells (runs/window_columns.rst).
 ## Hand-off views
 
 `make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
-the signed-off stage into build/views/, and `make check-views` compares them. They were built
-from run final-2 (`make views check-views VIEWS_STAGE=final`), and the check passed its 15
-items. final-2 is not signed off, so these views are not yet the ones to hand off. The
-integration notes describe them.
+the ECO database into build/views/, and `make check-views` compares them. Built from run eco-3,
+the check passed its 15 items. eco-3 is not signed off (one setup endpoint misses by 0.48 ps),
+so these views are the best to date rather than signed-off ones. The integration notes
+describe them.
 
 ## RTL freeze
 
