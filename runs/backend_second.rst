@@ -20,6 +20,18 @@ That moved 78 buffers, the predictor/head_clock, table_clock and tap_clock leave
 ingress stage leaves among them. The estimated worst clock slew at TT on the clock-tree
 database fell from 100 to 70 ps.
 
+The clock report of the stage (build/flow/cts/clock.txt, written by flow/cts.tcl) gave::
+
+   core_clk ss registers 4292 insertion min 286.6 mean 338.1 max 366.2 skew 79.6
+   core_clk ss port_registers 503 min 298.5 max 350.3 deviation_from_mean 39.6
+   cfg_clk ss registers 88 insertion min 165.4 mean 169.1 max 174.6 skew 9.2
+   core_clk ff registers 4292 insertion min 176.4 mean 215.1 max 237.6 skew 61.1
+   core_clk ff port_registers 503 min 191.0 max 221.9 deviation_from_mean 24.2
+   cfg_clk ff registers 88 insertion min 95.2 mean 97.8 max 101.9 skew 6.7
+
+The nine SRAM clock pins arrive 286.6 to 335.9 ps after the clock edge at SS and 176.4 to
+221.3 ps at FF, at or ahead of the registers' mean.
+
 Global-route margins
 --------------------
 
