@@ -631,19 +631,31 @@ leaves a band of about 53 um below it.
 
 The logic band below the row runs west to east in the same order. The ingress sits
 under the tables near the input pins, the writer and reader under the planes, the
-window and predictor together in the east part under the gap table, and the packer
-at the south-east next to the output pins. The register port and both clock roots
-sit at the west edge. The window and predictor get a soft region of their own,
-because their four tap crossbars are the worst congestion. The region admits the
-flow's buffers and is sized at about 50% density for the synthesized cells of the
-two units, because repair buffers, hold buffers and the clock tree add 15 to 25%
-later and would take a 60% region to 65 to 75%.
+window and predictor side by side in the east part, and the packer at the south-east
+next to the output pins. The register port and both clock roots sit at the west edge.
 
-Because the window and predictor hold about 40,000 of the block's cells, the region
-at 50% density covers about 82% of the logic band. The detailed placer treats every
-region that has a group as a fence, so the flow keeps the group through global
-placement and releases it before legalization. The region stays in the database as
-a record, and ``checks/utilization.tcl`` reports its density (runs/place.rst).
+The window, the predictor and the packer each get a soft region, found in the
+netlist by instance path. The packer's region is a strip along the south edge under
+the output-stream pins, as wide as those pins or the predictor, whichever is wider.
+The predictor's region stands on that strip, under the gap table, because its
+coefficients come from the gap table's entry registers in the pin strip to the
+north. The window's region lies west of both and reaches up to the macro row, next
+to the grid reader that fills it. Each region is sized at 50% density for its own
+synthesized cells, because repair buffers, hold buffers and the clock tree add 15 to
+25% later and would take a 60% region to 65 to 75%. The regions admit the flow's
+buffers.
+
+In the first layouts the window and the predictor shared one region that spanned
+82% of the band's width. The predictor then spread along the whole width above the
+window, its four multipliers over 170 um, and the worst setup paths of run eco-3
+carried 40 um of coefficient wire and up to 80 um from a multiplier to its product
+register. The packer, with no room left in the band, went into the plane channels
+80 um north of its pins.
+
+The detailed placer treats every region that has a group as a fence, so the flow
+keeps the groups through global placement and releases them before legalization.
+The regions stay in the database as a record. ``checks/floorplan.tcl`` holds their
+arrangement and ``checks/utilization.tcl`` their density.
 
 Pin placement
 ~~~~~~~~~~~~~
@@ -699,6 +711,16 @@ around them and do not pull the tree's balance. Insertion delay stays below 300 
 and skew among the registers on port paths below 30 ps at SS. The ``cfg_clk`` tree
 is small and stays near the register port at the west edge.
 
+The tree's buffers and clock gates are SLVT cells. With LVT buffers and RVT gates
+the mean insertion at SS was 338 ps (run cts-2): the 122 um trunk, three levels
+above the clock gates and up to three below them. SLVT takes about 15% off each
+stage for a few hundred cells of the SLVT allowance. The stream port registers are
+mostly ungated and so arrive ahead of the mean, which the gated window and predictor
+registers pull up. After the tree is built, the port registers of each leaf net that
+arrive more than 20 ps early get a tree buffer of their own, about 20 ps later,
+before timing repair. ``checks/clock_tree.tcl`` measures both figures on the
+final database with sign-off's extracted parasitics.
+
 Budgets
 -------
 
@@ -743,6 +765,39 @@ Liberty view. Figures that rest on these views are estimates.
      - four cycles from tap read to window write
    * - throughput
      - 256 cycles per cell
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each stage repairs setup to a margin above zero, because the slack that it sees
+from its own wire estimates moves by the time sign-off extracts the routed layout.
+The margins are the largest such moves measured so far, plus about 5 ps, since only
+two full runs give data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Stage
+     - Measured move to the next judged figure
+     - Setup margin
+   * - clock tree
+     - +5.1 ps (cts-1) to -0.5 ps (final-1), and +5.0 ps (cts-2) to -3.5 ps
+       (final-2): up to 8.5 ps
+     - 15 ps
+   * - global route
+     - +2.7 ps (groute-1) to -0.5 ps (final-1), and +4.4 ps (groute-2) to -3.5 ps
+       (final-2): up to 7.9 ps
+     - 15 ps
+   * - post-route ECO
+     - +5.0 ps in its own session to -0.48 ps at sign-off (eco-3), because the
+       nets that it adds carry no extracted parasitics: 5.5 ps
+     - 10 ps
+
+The placement stage keeps 10 ps, since the clock tree stage repairs again with
+propagated clocks. The ECO also times its result on its own extraction after the
+route, one corner a session, and starts another round from it while setup or hold
+misses (at most three rounds).
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not eat into them, while the 30 ps skew limit does. The stream

@@ -30,8 +30,8 @@ FINISH_INPUTS := $(FLOW)/droute/$(DESIGN).odb flow/settings.tcl flow/finish.tcl 
 	constraints/$(DESIGN).sdc
 GDS_INPUTS := $(FLOW)/final/$(DESIGN).def flow/gds.py
 ECO_PARASITICS := build/signoff/final_parasitics/parasitics
-ECO_INPUTS := $(FLOW)/final/$(DESIGN).odb flow/settings.tcl flow/eco.tcl flow/eco_route.tcl \
-	constraints/$(DESIGN).sdc flow/gds.py $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
+ECO_INPUTS := $(FLOW)/final/$(DESIGN).odb flow/settings.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl \
+	flow/eco_timing.tcl constraints/$(DESIGN).sdc flow/gds.py $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 $(FLOW)/cts.inputs: $(CTS_INPUTS) FORCE
 $(FLOW)/groute.inputs: $(GROUTE_INPUTS) FORCE
@@ -65,27 +65,20 @@ $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW)/final/$(DESIGN).o
 		> build/signoff/final_parasitics.log 2>&1 || tail -20 build/signoff/final_parasitics.log
 	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 
-# ECO on sign-off parasitics: repair and placement, then detailed route and GDS
-# Should the router stop on a pin without access point (DRT-1231), the route
-# runs again with that pin's cell unrouted too, up to four times.
+# ECO on sign-off parasitics, in rounds (flow/eco.sh): repair and placement,
+# detailed route, GDS, and timing on the round's own extraction
 $(FLOW)/eco/$(DESIGN).gds $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN).def $(FLOW)/eco/$(DESIGN).v &: \
 		$(FLOW)/eco.inputs
-	$(call run_stage,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
-	@pins=""; \
-	for attempt in 1 2 3 4 5; do \
-		log=$(FLOW)/eco/eco_route_$$attempt.log; \
-		echo "eco route, attempt $$attempt: log in $$log"; \
-		if ECO_UNROUTE_PINS="$$pins" $(BACKEND_OPENROAD) flow/eco_route.tcl > $$log 2>&1; then \
-			exit 0; \
-		fi; \
-		pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$log | tail -1); \
-		if [ -z "$$pin" ]; then tail -20 $$log; exit 1; fi; \
-		echo "eco route stopped on $$pin (DRT-1231)"; \
-		pins="$$pins $$pin"; \
-	done; \
-	exit 1
-	$(call run_stage,eco_gds,$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd flow_home=$(FLOW_HOME) \
-		-rd def_file=$(FLOW)/eco/$(DESIGN).def -rd gds_file=$(FLOW)/eco/$(DESIGN).gds)
+	@mkdir -p $(FLOW)/eco
+	@echo "eco: log in $(FLOW)/eco.log"
+	@start=$$(date +%s); \
+	if OPENROAD="$(BACKEND_OPENROAD)" KLAYOUT="$(KLAYOUT)" DESIGN=$(DESIGN) THREADS=$(BACKEND_THREADS) \
+			flow/eco.sh > $(FLOW)/eco.log 2>&1; then \
+		grep -E '^eco (round|route)|^eco_timing|^eco:' $(FLOW)/eco.log; \
+		echo "elapsed_s $$(( $$(date +%s) - start ))" | tee -a $(FLOW)/eco.log; \
+	else \
+		tail -20 $(FLOW)/eco.log; exit 1; \
+	fi
 
 # Picture of a stage's layout from its DEF (the README's is drawn from the
 # signed-off stage: make layout-image IMAGE_STAGE=eco)

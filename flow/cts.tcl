@@ -3,11 +3,21 @@ source flow/settings.tcl
 source flow/open.tcl
 
 # Clock tree settings
+# The tree is built from SLVT buffers and clock gates. With LVT buffers and
+# RVT gates the mean insertion at SS was 338 ps (run cts-2), and SLVT takes
+# about 15% off every stage, which brings it under the 300 ps budget for a
+# few hundred cells of the SLVT allowance.
 set clock_layer M5
-set trunk_buffer BUFx16f_ASAP7_75t_$primary_vt
-set clock_gate ICGx4_ASAP7_75t_R
-set tree_buffers [list BUFx12_ASAP7_75t_$primary_vt BUFx12f_ASAP7_75t_$primary_vt]
-set setup_margin 5
+set clock_vt SL
+set trunk_buffer BUFx16f_ASAP7_75t_$clock_vt
+set clock_gate ICGx4_ASAP7_75t_$clock_vt
+set tree_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt]
+set port_clock_buffer BUFx12_ASAP7_75t_$clock_vt
+set early_limit -20.0
+set late_limit 20.0
+
+# Repair margins, derived in the specification's budgets
+set setup_margin 15
 set hold_margin 12
 
 set source_odb $build_dir/scan/$design.odb
@@ -257,19 +267,6 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 lappend timing_lines {*}[corner_timing tree]
 
-# Setup and hold repair
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-lappend timing_lines {*}[corner_timing func]
-
-# Checkpoint and reports
-write_db $out/$design.odb
-report_stage $out/cts.txt
-
 # Clock arrival at one pin and corner: the rising edge's latency, midway
 # between the early and the late arrival
 proc clock_latency {pin corner} {
@@ -305,6 +302,107 @@ proc latencies {pins corner} {
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# Port registers late enough
+# The port budgets count from the mean arrival of all core_clk registers.
+# The window's and predictor's registers sit deep behind clock gates and pull
+# that mean up, so the ungated stream port registers arrive early (39.6 ps in
+# run cts-2, against the specification's 30 ps). The early port registers of
+# each leaf net get a tree buffer of their own, which delays them by about
+# 20 ps. The limit leaves 10 ps for the shift seen from here to extraction.
+proc port_register_offsets {corner} {
+    sta::worst_slack_cmd max
+    set values [latencies [all_registers -clock_pins -clock core_clk] $corner]
+    set average [mean $values]
+    set cells [concat \
+        [get_fanout -from [get_ports -filter "direction == input" {s_axis_* m_axis_*}] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports -filter "direction == output" {s_axis_* m_axis_*}] -startpoints_only -only_cells]]
+    set offsets {}
+    foreach cell $cells {
+        if {![string match SDFH* [get_property $cell ref_name]]} continue
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        lappend offsets [list $pin [expr {[clock_latency $pin $corner] - $average}]]
+    }
+    set low [tcl::mathfunc::min {*}[lmap entry $offsets {lindex $entry 1}]]
+    set high [tcl::mathfunc::max {*}[lmap entry $offsets {lindex $entry 1}]]
+    puts [format "cts: %s core_clk mean %.1f ps, %d port registers from %+.1f to %+.1f ps of it" \
+        $corner $average [llength $offsets] $low $high]
+    return $offsets
+}
+
+set early [dict create]
+foreach entry [port_register_offsets ss] {
+    lassign $entry pin offset
+    if {$offset < $early_limit} {
+        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+}
+set delay_master [[ord::get_db] findMaster $port_clock_buffer]
+set delay_index 0
+dict for {net_name pins} $early {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delay_index]
+    set delayed [odb::dbNet_create $block port_clock_delay_net_$delay_index]
+    $delayed setSigType CLOCK
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $pins] port registers on $net_name behind port_clock_delay_$delay_index"
+    incr delay_index
+}
+
+# Port registers that arrive too late
+# The packer's output registers sit behind clock gates in the south-east
+# strip, farthest from the trunk, and the core reset synchronizer, which
+# gates s_axis_tready and m_axis_tvalid, hung on a far leaf: up to 34 ps after
+# the mean in the first run with the SLVT tree. Such a register moves from its
+# leaf net to the net that feeds its leaf buffer, one buffer earlier.
+estimate_parasitics -placement
+set late_moves 0
+foreach entry [port_register_offsets ss] {
+    lassign $entry pin offset
+    if {$offset <= $late_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    set driver ""
+    foreach candidate [$leaf getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    $iterm disconnect
+    $iterm connect [[$driver findITerm A] getNet]
+    incr late_moves
+}
+puts "cts: $late_moves late port registers moved one buffer up their tree"
+detailed_placement
+estimate_parasitics -placement
+port_register_offsets ss
+
+# Setup and hold repair
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+lappend timing_lines {*}[corner_timing func]
+
+# Checkpoint and reports
+write_db $out/$design.odb
+report_stage $out/cts.txt
 
 # Clock report: insertion delay and skew of the registers, how far the
 # registers on port paths lie from their clock's mean, and the SRAM clocks

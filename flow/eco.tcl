@@ -3,14 +3,17 @@ source flow/settings.tcl
 
 set signal_layers M2-M7
 set clock_layers M4-M7
-set setup_margin 5
 set hold_margin 15
-set parasitics_dir build/signoff/final_parasitics/parasitics
+set source_odb $::env(ECO_SOURCE_ODB)
+set parasitics_dir $::env(ECO_PARASITICS)
 set out $build_dir/eco
 file mkdir $out
 
+# Repair margins, derived in the specification's budgets
+set setup_margin 10
+
 # Session with the slow and fast corners on sign-off parasitics
-read_db $build_dir/final/$design.odb
+read_db $source_odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners ss ff
 foreach lib [concat [liberty_files SS] $macro_libs] {
@@ -41,95 +44,7 @@ foreach inst [$block getInsts] {
         [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Clock arrival of one register clock pin at one corner: the rising edge's
-# latency, midway between the early and the late arrival
-proc clock_latency {pin corner} {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {max min} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[lindex [$path tag] 1] eq $corner} {
-                lappend times [sta::time_sta_ui [$path arrival]]
-            }
-        }
-        $paths finish
-    }
-    if {[llength $times] == 0} {
-        return ""
-    }
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-}
-
-# Stream port registers and the distance of each from the mean arrival of
-# all core_clk registers, at one corner
-proc port_register_offsets {corner} {
-    sta::worst_slack_cmd max
-    set values {}
-    foreach pin [all_registers -clock_pins -clock core_clk] {
-        set latency [clock_latency $pin $corner]
-        if {$latency ne ""} {
-            lappend values $latency
-        }
-    }
-    set average [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    set cells [concat \
-        [get_fanout -from [get_ports -filter "direction == input" {s_axis_* m_axis_*}] -endpoints_only -only_cells] \
-        [get_fanin -to [get_ports -filter "direction == output" {s_axis_* m_axis_*}] -startpoints_only -only_cells]]
-    set offsets {}
-    foreach cell $cells {
-        if {![string match SDFH* [get_property $cell ref_name]]} continue
-        set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-        lappend offsets [list $pin [expr {[clock_latency $pin $corner] - $average}]]
-    }
-    set low [tcl::mathfunc::min {*}[lmap entry $offsets {lindex $entry 1}]]
-    set high [tcl::mathfunc::max {*}[lmap entry $offsets {lindex $entry 1}]]
-    puts [format "eco: %s core_clk mean %.1f ps, %d port registers from %+.1f to %+.1f ps of it" \
-        $corner $average [llength $offsets] $low $high]
-    return $offsets
-}
-
-# Port registers late enough
-# The port budgets count from the mean arrival of all registers, and the
-# tree's 1,536 window registers pull that mean up, so the earliest stream
-# port registers (ingress/beat_data, 33 ps early at global route) miss the
-# 30 ps window. Each leaf net's early port registers get a tree buffer of
-# their own, which delays their clock by about 20 ps.
 global_route -start_incremental
-set early_limit -22.0
-set delay_buffer BUFx12_ASAP7_75t_$primary_vt
-set early [dict create]
-foreach entry [port_register_offsets ss] {
-    lassign $entry pin offset
-    if {$offset < $early_limit} {
-        dict lappend early [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
-    }
-}
-set delay_master [[ord::get_db] findMaster $delay_buffer]
-set delay_index 0
-dict for {net_name pins} $early {
-    set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block $delay_master port_clock_delay_$delay_index]
-    set delayed [odb::dbNet_create $block port_clock_delay_net_$delay_index]
-    $delayed setSigType CLOCK
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-        $iterm disconnect
-        $iterm connect $delayed
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $delayed
-    $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
-    $buffer setPlacementStatus PLACED
-    puts "eco: [llength $pins] port registers on $net_name behind port_clock_delay_$delay_index"
-    incr delay_index
-}
 
 # Repair
 # Slew and load get a 10% margin, so that the extracted wires of the changed

@@ -13,15 +13,17 @@ set core_margin 2.16
 set macro_halo 2.0
 set bank_channel 12.0
 set gap_strip 13.5
-set window_density 0.50
+set region_density 0.50
 set tap_distance 25
 
 # Instance paths, matched against the flat names
 set cossin_pattern */cossin_table/macro
 set plane_pattern {/planes\\?\[([0-5])\\?\]\.plane_sram/macro$}
-set window_members {window/* predictor/*}
-# The gap table's entry registers sit in its pin strip, outside the region.
-set window_exclude {predictor/gap_table/* predictor/table_entry* predictor/head_entry* predictor/table_gate/* predictor/head_gate/*}
+set window_members {window/*}
+set predictor_members {predictor/*}
+set packer_members {output_packer/*}
+# The gap table's entry registers sit in its pin strip, outside the regions.
+set region_exclude {predictor/gap_table/* predictor/table_entry* predictor/head_entry* predictor/table_gate/* predictor/head_gate/*}
 
 # Power grid straps: layer, width, spacing, pitch, offset (um)
 set straps {
@@ -171,39 +173,6 @@ foreach {inst orientation gap} $row {
     set x [expr {$x + $width + $gap}]
 }
 
-# Window and predictor region
-# A soft region under the gap table at the east edge. Its own cells must stay
-# inside, while repair, hold and clock buffers may also use it.
-set member_area 0.0
-set members {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock]} continue
-    set member 0
-    foreach pattern $window_members {
-        if {[string match $pattern $name]} { set member 1 }
-    }
-    foreach pattern $window_exclude {
-        if {[string match $pattern $name]} { set member 0 }
-    }
-    if {!$member} continue
-    lappend members $inst
-    set master [$inst getMaster]
-    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set gap_box [[lindex $gap_table 0] getBBox]
-set region_top [expr {floor(([$gap_box yMin] / double($dbu) - $macro_halo - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-set region_height [expr {$region_top - $core_bottom}]
-set region_width [expr {ceil($member_area / $window_density / $region_height / $site_width) * $site_width}]
-set region_left [expr {$core_right - $region_width}]
-set region [odb::dbRegion_create $block window_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($region_left * $dbu)}] [$core yMin] [$core xMax] [expr {round($region_top * $dbu)}]
-set group [odb::dbGroup_create $region window_group]
-foreach inst $members {
-    $group addInst $inst
-}
-
 # Taps and end caps, with rows cut back from the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -260,6 +229,86 @@ place_west_pins $register_pins [expr {$core_top - 2}] [expr {$band_middle + 3}]
 place_west_pins $clock_pins [expr {$band_middle + 2.5}] [expr {$band_middle - 0.5}]
 place_west_pins $scan_pins [expr {$band_middle - 3}] [expr {$core_bottom + 2}]
 
+# Unit regions under the macro row
+# The packer takes a strip along the south edge under the m_axis pins. The
+# predictor stands on that strip, under the gap table, whose entry registers
+# in the pin strip to the north feed its coefficients. The window lies west
+# of both, next to the grid reader. Each is a soft region at 50% density for
+# its synthesized cells, because repair, hold and clock buffers add 15 to 25%
+# later and may also use it. A single region for window and predictor spread
+# the four multipliers over 170 um and put product registers up to 80 um from
+# their adders (run eco-3).
+proc region_members {patterns} {
+    global block dbu region_exclude
+    set members {}
+    set area 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set member 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set member 1 }
+        }
+        foreach pattern $region_exclude {
+            if {[string match $pattern $name]} { set member 0 }
+        }
+        if {!$member} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return [list $members $area]
+}
+
+proc make_region {name members left bottom right top} {
+    global block dbu region_report region_density
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+        [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    set group [odb::dbGroup_create $region [string map {_region _group} $name]]
+    set area 0.0
+    foreach inst $members {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    lappend region_report [format "%s %.3f %.3f %.3f %.3f (%d cells, %.1f um2, density %.2f)" $name \
+        $left $bottom $right $top [llength $members] $area [expr {$area / (($right - $left) * ($top - $bottom))}]]
+}
+
+set region_report {}
+lassign [region_members $window_members] window_cells window_area
+lassign [region_members $predictor_members] predictor_cells predictor_area
+lassign [region_members $packer_members] packer_cells packer_area
+set gap_box [[lindex $gap_table 0] getBBox]
+set region_top [expr {floor(([$gap_box yMin] / double($dbu) - $macro_halo - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+
+set output_left $core_right
+foreach bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} continue
+    set output_left [expr {min($output_left, [[$bterm getBBox] xMin] / double($dbu))}]
+}
+if {$output_left >= $core_right} {
+    error "floorplan: no placed m_axis pins"
+}
+
+# The predictor's width follows the m_axis pins, or its area where that is
+# larger.
+set east_left [expr {floor(($output_left - $core_left) / $site_width) * $site_width + $core_left}]
+set east_width [expr {$core_right - $east_left}]
+set packer_top [expr {ceil($packer_area / $region_density / $east_width / $row_height) * $row_height + $core_bottom}]
+set predictor_width [expr {ceil($predictor_area / $region_density / ($region_top - $packer_top) / $site_width) * $site_width}]
+if {$predictor_width > $east_width} {
+    set east_left [expr {$core_right - $predictor_width}]
+    set packer_top [expr {ceil($packer_area / $region_density / $predictor_width / $row_height) * $row_height + $core_bottom}]
+}
+set window_width [expr {ceil($window_area / $region_density / ($region_top - $core_bottom) / $site_width) * $site_width}]
+set window_left [expr {$east_left - $window_width}]
+make_region packer_region $packer_cells $east_left $core_bottom $core_right $packer_top
+make_region predictor_region $predictor_cells $east_left $packer_top $core_right $region_top
+make_region window_region $window_cells $window_left $core_bottom $east_left $region_top
+
 # Power grid
 # M1 and M2 follow the rails, M5 and M6 straps cover cells and macros (whose
 # supplies are M4 stripes), and M7 to M9 carry power only, with the block's
@@ -301,7 +350,7 @@ foreach {inst orientation gap} $row {
     puts $report [format "macro %s %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [$inst getOrient] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
-puts $report [format "window_region %.3f %.3f %.3f %.3f (%d cells, %.1f um2, density %.2f)" \
-    $region_left $core_bottom $core_right $region_top [llength $members] $member_area \
-    [expr {$member_area / ($region_width * $region_height)}]]
+foreach line $region_report {
+    puts $report $line
+}
 close $report

@@ -10,7 +10,9 @@ source flow/open.tcl
 set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.15 M7 0.15}
-set setup_margin 5
+
+# Repair margins, derived in the specification's budgets
+set setup_margin 15
 
 # Hold came out 12.6 ps worse at FF after extraction than this stage's
 # estimate in run final-1 (+7.2 ps here, -5.4 ps at sign-off), so the margin
@@ -81,12 +83,20 @@ lappend timing_lines {*}[corner_timing func]
 write_db $out/$design.odb
 report_stage $out/groute.txt
 
-# Congestion of the window and predictor region
+# Congestion of the window and predictor regions
 # The heat map is drawn by the GUI, which runs off screen here.
-set region [$block findRegion window_region]
-set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
-set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+set area {}
+foreach name {window_region predictor_region} {
+    set box [lindex [[$block findRegion $name] getBoundaries] 0]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    if {$area eq ""} {
+        set area $corners
+    } else {
+        set area [list [expr {min([lindex $area 0], [lindex $corners 0])}] [expr {min([lindex $area 1], [lindex $corners 1])}] \
+            [expr {max([lindex $area 2], [lindex $corners 2])}] [expr {max([lindex $area 3], [lindex $corners 3])}]]
+    }
+}
 gui::show {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true

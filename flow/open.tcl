@@ -17,25 +17,23 @@ proc open_stage {stage} {
     set_thread_count $threads
 }
 
-# Soft region before legalization
+# Soft regions before legalization
 # The detailed placer fences every region that has a group, so the buffers
-# and neighbours that global placement put among the window's cells would be
+# and neighbours that global placement put among a unit's cells would be
 # pushed out, and the legalization fails. Once global placement has clustered
-# the members, their group is dissolved. The region itself stays in the
-# database as a record of the floorplan, and later stages leave it soft.
-proc release_region {region_name} {
+# the members, each group is dissolved. The regions themselves stay in the
+# database as a record of the floorplan, and later stages leave them soft.
+proc release_regions {} {
     set block [ord::get_db_block]
-    set region [$block findRegion $region_name]
-    if {$region eq "NULL"} {
-        return
-    }
-    foreach group [$region getGroups] {
-        set members [$group getInsts]
-        foreach inst $members {
-            $group removeInst $inst
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            set members [$group getInsts]
+            foreach inst $members {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+            puts "release_regions: [llength $members] cells released from [$region getName]"
         }
-        odb::dbGroup_destroy $group
-        puts "release_region: [llength $members] cells released from $region_name"
     }
 }
 

@@ -19,7 +19,7 @@ report_tns
 repair_timing -setup -setup_margin $setup_margin
 
 # Legalization
-release_region window_region
+release_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose
