@@ -126,13 +126,19 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_STAGE ?= eco
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds
+# The views of the judged stage are built first, because sign-off holds the
+# committed abstract and models in views/ against them.
+VIEWS_STAGE ?= $(SIGNOFF_STAGE)
+signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds views
 	signoff run signoff/$(DESIGN).toml -D stage=$(SIGNOFF_STAGE) $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) \
 		--out $(SIGNOFF_OUT); \
 	verdict=$$?; \
-	$(MAKE) -k scan-shift reset-x window-report check-predictor-loop check-floorplan-$(SIGNOFF_STAGE) \
-		check-slvt-$(SIGNOFF_STAGE) check-utilization-$(SIGNOFF_STAGE) \
+	$(MAKE) -k scan-shift reset-x reset-x-netlist window-report check-predictor-loop \
+		check-predictor-loop-final check-floorplan-$(SIGNOFF_STAGE) \
+		check-slvt-$(SIGNOFF_STAGE) check-utilization-$(SIGNOFF_STAGE) check-clock-tree \
+		NETLIST=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).v \
 		WINDOW_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
+		CLOCK_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 		SCAN_SHIFT_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]

@@ -6,7 +6,7 @@ THREADS ?= 4
 CHECKS := build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: ci-place checks check-predictor-loop window-report
+.PHONY: ci-place checks check-predictor-loop window-report check-clock-tree
 
 # One check, with its verdict lines on the terminal and the whole log in build/checks/NAME.log
 define run_check
@@ -45,3 +45,18 @@ checks: check-predictor-loop check-floorplan-floorplan check-floorplan-place che
 WINDOW_ODB ?= $(FLOW)/final/$(DESIGN).odb
 window-report:
 	$(call run_check,window_report,ODB=$(WINDOW_ODB) SPEF=$(WINDOW_SPEF) $(CHECK_OPENROAD) checks/window_report.tcl)
+
+# Clock insertion and port-register arrival at SS on a routed database and its extracted SPEF
+CLOCK_ODB ?= $(FLOW)/eco/$(DESIGN).odb
+CLOCK_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+check-clock-tree:
+	$(call run_check,clock_tree,ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) $(CHECK_OPENROAD) checks/clock_tree.tcl)
+
+# Predictor loop and reset X simulation on a netlist written by the flow (default the judged stage's)
+.PHONY: check-predictor-loop-final reset-x-netlist
+NETLIST ?= $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).v
+check-predictor-loop-final:
+	$(call run_check,predictor_loop_final,NETLIST=$(NETLIST) $(CHECK_OPENROAD) checks/predictor_loop.tcl)
+
+reset-x-netlist:
+	$(call run_check,reset_x_netlist,RESET_X_NETLIST=$(NETLIST) $(CHECK_OPENROAD) checks/reset_x.tcl)

@@ -353,6 +353,178 @@ judge [expr {[llength $stray] == 0}] "no pins north, east or unplaced" \
         [llength [dict get $sides north]] [llength [dict get $sides east]] [llength [dict get $sides none]] $signal_pins \
         [expr {[llength $stray] ? ": [join [lmap entry [lrange $stray 0 7] {lindex $entry 0}] {, }]" : ""}]]
 
+# Unit regions
+# The members of each unit are read from the floorplan stage's own lists, so
+# that the check counts the same cells that the regions were sized for.
+proc unit_lists {script} {
+    set lists {}
+    if {[catch {open $script} file]} {
+        return $lists
+    }
+    set text [read $file]
+    close $file
+    foreach name {window_members predictor_members packer_members region_exclude} {
+        if {[regexp -line "^set $name (\\{\[^\}\]*\\})\\s*\$" $text -> value]} {
+            dict set lists $name [lindex $value 0]
+        }
+    }
+    return $lists
+}
+
+proc unit_of {name} {
+    global unit_members region_exclude
+    foreach pattern $region_exclude {
+        if {[string match $pattern $name]} {
+            return ""
+        }
+    }
+    dict for {unit patterns} $unit_members {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                return $unit
+            }
+        }
+    }
+    return ""
+}
+
+proc inside_boxes {inst boxes} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region_box $boxes {
+        if {$x >= [$region_box xMin] && $x < [$region_box xMax] && $y >= [$region_box yMin] && $y < [$region_box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set unit_script flow/floorplan.tcl
+set lists [unit_lists $unit_script]
+set unit_members {}
+set region_exclude {}
+if {[dict size $lists] == 4} {
+    set unit_members [dict create packer [dict get $lists packer_members] predictor [dict get $lists predictor_members] \
+        window [dict get $lists window_members]]
+    set region_exclude [dict get $lists region_exclude]
+} else {
+    judge 0 "unit members" "member lists not found in $unit_script (found: [join [dict keys $lists] {, }])"
+}
+
+set region_edges {}
+set region_boxes {}
+set region_text {}
+foreach unit {packer predictor window} {
+    set region [$block findRegion ${unit}_region]
+    if {$region eq "NULL" || [llength [$region getBoundaries]] == 0} {
+        lappend region_text "${unit}_region missing"
+        continue
+    }
+    set boxes [$region getBoundaries]
+    dict set region_boxes $unit $boxes
+    set edges [list [um [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]] \
+        [um [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]] \
+        [um [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]] \
+        [um [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]]
+    dict set region_edges $unit $edges
+    lappend region_text [format "%s_region %s %.3f %.3f %.3f %.3f" $unit [$region getRegionType] {*}$edges]
+}
+judge [expr {[dict size $region_edges] == 3}] "unit regions" [join $region_text ", "]
+
+# Arrangement
+# The packer takes the south edge under the m_axis pins, the predictor stands
+# on the packer under the gap table, and the window lies west of both.
+set edge_tolerance 0.001
+set output_pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match m_axis_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] in {NONE UNPLACED}} continue
+        foreach box [$bpin getBoxes] {
+            lappend output_pins [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+}
+set gap_table ""
+dict for {inst role} $roles {
+    if {$role eq "gap"} {
+        set gap_table $inst
+    }
+}
+if {[dict size $region_edges] != 3} {
+    foreach item {"packer region on the south edge" "predictor region on the packer" "window region west"} {
+        judge 0 $item "the three unit regions are not all present"
+    }
+} else {
+    lassign [dict get $region_edges packer] packer_left packer_bottom packer_right packer_top
+    lassign [dict get $region_edges predictor] predictor_left predictor_bottom predictor_right predictor_top
+    lassign [dict get $region_edges window] window_left window_bottom window_right window_top
+
+    if {[llength $output_pins] == 0} {
+        judge 0 "packer region on the south edge" "no placed m_axis pin"
+    } else {
+        set pins_left [tcl::mathfunc::min {*}$output_pins]
+        set pins_right [tcl::mathfunc::max {*}$output_pins]
+        judge [expr {abs($packer_bottom - $core_bottom) <= $edge_tolerance && $packer_left <= $pins_left + $edge_tolerance &&
+                     $packer_right >= $pins_right - $edge_tolerance}] "packer region on the south edge" \
+            [format "bottom %.3f um (core %.3f), x %.3f to %.3f um; %d m_axis pins at x %.3f to %.3f um" \
+                $packer_bottom $core_bottom $packer_left $packer_right [llength $output_pins] $pins_left $pins_right]
+    }
+
+    if {$gap_table eq ""} {
+        judge 0 "predictor region on the packer" "no gap table macro found"
+    } else {
+        lassign [box_um $gap_table] gap_left gap_bottom gap_right gap_top
+        set gap_middle [expr {($gap_left + $gap_right) / 2.0}]
+        judge [expr {abs($predictor_bottom - $packer_top) <= $edge_tolerance &&
+                     $predictor_left >= $packer_left - $edge_tolerance && $predictor_right <= $packer_right + $edge_tolerance &&
+                     $predictor_top <= $gap_bottom + $edge_tolerance &&
+                     $gap_middle >= $predictor_left && $gap_middle <= $predictor_right}] "predictor region on the packer" \
+            [format "bottom %.3f um on the packer's top %.3f, x %.3f to %.3f um within the packer's; top %.3f um under the gap table (%.3f to %.3f, bottom %.3f um)" \
+                $predictor_bottom $packer_top $predictor_left $predictor_right $predictor_top $gap_left $gap_right $gap_bottom]
+    }
+
+    set east_left [expr {min($packer_left, $predictor_left)}]
+    judge [expr {$window_right <= $east_left + $edge_tolerance}] "window region west" \
+        [format "east edge %.3f um, packer and predictor from %.3f um" $window_right $east_left]
+}
+
+# Unit cells inside their regions
+set inside_min 90.0
+if {$stage eq "floorplan"} {
+    skip "unit cells inside their regions" "cells are placed after the floorplan stage"
+} elseif {[dict size $unit_members] == 3} {
+    set counts {}
+    foreach unit {packer predictor window} {
+        dict set counts $unit {0 0}
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master] || ![$inst isPlaced]} continue
+        set unit [unit_of [$inst getName]]
+        if {$unit eq ""} continue
+        lassign [dict get $counts $unit] cells inside
+        incr cells
+        if {[dict exists $region_boxes $unit]} {
+            incr inside [inside_boxes $inst [dict get $region_boxes $unit]]
+        }
+        dict set counts $unit [list $cells $inside]
+    }
+    foreach unit {packer predictor window} {
+        lassign [dict get $counts $unit] cells inside
+        set item "$unit cells in ${unit}_region"
+        if {$cells == 0} {
+            judge 0 $item "no placed cell under [join [dict get $unit_members $unit] {, }]"
+        } elseif {![dict exists $region_boxes $unit]} {
+            judge 0 $item "${unit}_region is missing ($cells placed cells)"
+        } else {
+            set share [expr {100.0 * $inside / $cells}]
+            judge [expr {$share >= $inside_min}] $item [format "%.1f%% (%d of %d by instance path; at least 90%%)" $share $inside $cells]
+        }
+    }
+}
+
 # Supply pins
 set supply_text {}
 set supply_ok [expr {[dict size $supply] >= 2}]

@@ -1,5 +1,5 @@
-# Register stages of the predictor loop, measured on a synthesized netlist
-# (NETLIST=build/flow/synth/fansipan_vaa.v openroad -exit checks/predictor_loop.tcl)
+# Register stages of the predictor loop, measured on a synthesized or final netlist
+# (NETLIST=build/flow/eco/fansipan_vaa.v openroad -exit checks/predictor_loop.tcl)
 
 source [file dirname [info script]]/common.tcl
 source flow/settings.tcl
@@ -36,37 +36,66 @@ proc leaf_instances {module} {
     return $leaves
 }
 
-set window [child_instance vaa_window]
-set predictor [child_instance vaa_predictor]
-if {[llength $window] != 1 || [llength $predictor] != 1} {
-    judge 0 "window and predictor" "expected one instance of each in the top, found [llength $window] and [llength $predictor]"
-    finish predictor_loop
-}
-set window_path [$window getHierarchicalName]
-set predictor_path [$predictor getHierarchicalName]
-
 proc is_flop {inst} {
     return [regexp {^(ASYNC_)?DFF|^SDF} [[$inst getMaster] getName]]
 }
 
+# Window and predictor flops
+# The synthesized netlist keeps the modules. The flow writes a flat netlist,
+# in which the flops keep their hierarchical names (window/..., predictor/...),
+# and there every flop outside the window is searched, so that a register on
+# the loop counts whatever its name.
 set scope {}
 set slots {}
-foreach inst [leaf_instances [$window getMaster]] {
-    if {[is_flop $inst]} {
-        dict set scope $inst window
-        dict set slots $inst 1
+if {[llength [[$block getTopModule] getChildren]]} {
+    set window [child_instance vaa_window]
+    set predictor [child_instance vaa_predictor]
+    if {[llength $window] != 1 || [llength $predictor] != 1} {
+        judge 0 "window and predictor" "expected one instance of each in the top, found [llength $window] and [llength $predictor]"
+        finish predictor_loop
     }
-}
-foreach inst [leaf_instances [$predictor getMaster]] {
-    if {[is_flop $inst]} {
-        dict set scope $inst predictor
+    set window_path [$window getHierarchicalName]
+    set predictor_path [$predictor getHierarchicalName]
+    foreach inst [leaf_instances [$window getMaster]] {
+        if {[is_flop $inst]} {
+            dict set scope $inst window
+            dict set slots $inst 1
+        }
     }
+    foreach inst [leaf_instances [$predictor getMaster]] {
+        if {[is_flop $inst]} {
+            dict set scope $inst predictor
+        }
+    }
+    set predictor_flops [expr {[dict size $scope] - [dict size $slots]}]
+} else {
+    set window_path window
+    set predictor_path predictor
+    set predictor_flops 0
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match $window_path/* $name]} {
+            dict set scope $inst window
+            dict set slots $inst 1
+        } else {
+            dict set scope $inst other
+            if {[string match $predictor_path/* $name]} {
+                incr predictor_flops
+            }
+        }
+    }
+    if {[dict size $slots] == 0 || $predictor_flops == 0} {
+        judge 0 "window and predictor" "flat netlist without flops named $window_path/* or $predictor_path/*"
+        finish predictor_loop
+    }
+    figure "flat netlist" "[expr {[dict size $scope] - [dict size $slots]}] flops outside the window searched"
 }
 figure "window instance" "$window_path ([dict size $slots] slot flops)"
-figure "predictor instance" "$predictor_path ([expr {[dict size $scope] - [dict size $slots]}] flops)"
+figure "predictor instance" "$predictor_path ($predictor_flops flops)"
 
-# Flops of the window and predictor whose data input a net reaches through
-# combinational cells. Clock gates, latches, macros and other flops end a walk.
+# Flops in scope whose data input a net reaches through combinational cells.
+# Clock gates, latches, macros and other flops end a walk.
 set reach {}
 proc net_reach {net} {
     global reach scope
@@ -212,9 +241,9 @@ foreach flop [dict keys $slots] {
 
 # Registers of each stage, named by their base name
 proc base_name {inst} {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     regsub {\$_[A-Z0-9_]+_$} $name {} name
-    regsub -all {\\?\[[0-9]+\\?\]} $name {} name
+    regsub -all {\[[0-9]+\]} $name {} name
     regsub {\.?node$} $name {} name
     return $name
 }

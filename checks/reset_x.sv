@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Four-state reset testbench of fansipan_vaa: control outputs after each reset alone
+// Four-state reset testbench of fansipan_vaa, RTL or netlist: control outputs after each reset alone
 module reset_x_tb;
 
   localparam int SIGNALS = 4;
@@ -70,12 +70,10 @@ module reset_x_tb;
   // Control outputs, each sampled at the falling edge of its own clock
   wire [SIGNALS-1:0] control = {cfg_ack, m_axis_tlast, m_axis_tvalid, s_axis_tready};
   string phase = "";
-  bit judged [SIGNALS];
   int samples [SIGNALS];
   int unknown [SIGNALS];
   logic last_value [SIGNALS];
-  bit core_done = 1'b0;
-  bit cfg_done = 1'b0;
+  int checks = 0;
 
   function automatic string signal_name(int index);
     case (index)
@@ -87,7 +85,7 @@ module reset_x_tb;
   endfunction
 
   task automatic sample(int index);
-    if (phase != "" && judged[index]) begin
+    if (phase != "") begin
       samples[index]++;
       last_value[index] = control[index];
       if ($isunknown(control[index])) begin
@@ -106,11 +104,10 @@ module reset_x_tb;
     sample(CFG_DOMAIN);
   end
 
-  // One CHECK line for each judged output of a phase, and the others as notes
-  task automatic open_phase(string name, bit core_reset_done, bit cfg_reset_done);
+  // One CHECK line for each output of a phase
+  task automatic open_phase(string name);
     phase = name;
     for (int index = 0; index < SIGNALS; index++) begin
-      judged[index] = index == CFG_DOMAIN ? cfg_reset_done : core_reset_done;
       samples[index] = 0;
       unknown[index] = 0;
       last_value[index] = 1'bx;
@@ -119,14 +116,43 @@ module reset_x_tb;
 
   task automatic close_phase();
     for (int index = 0; index < SIGNALS; index++) begin
-      if (judged[index]) begin
-        $display("CHECK %s %s samples %0d unknown %0d last %b", phase, signal_name(index), samples[index],
-                 unknown[index], last_value[index]);
-      end else begin
-        $display("NOTE %s %s %b (its domain has not been reset yet)", phase, signal_name(index), control[index]);
-      end
+      $display("CHECK %s %s samples %0d unknown %0d last %b", phase, signal_name(index), samples[index],
+               unknown[index], last_value[index]);
+      checks++;
     end
     phase = "";
+  endtask
+
+  // Power-up with both resets low together, released in the order given
+  // The core side of the register handshake is reset by cfg_rst_n alone, so a
+  // core reset before the first register-port reset leaves an access of
+  // unknown state free to write CONTROL, and the netlist then shows an unknown
+  // s_axis_tready. Power-up therefore holds both resets low together, as the
+  // integration notes describe.
+  task automatic power_up(bit core_released_first);
+    @(negedge cfg_clk);
+    for (int index = 0; index < SIGNALS; index++) begin
+      $display("START %s %b", signal_name(index), control[index]);
+    end
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (RESET_ACTS_AFTER_EDGES) @(posedge cfg_clk);
+    open_phase("power_up_both_low");
+    repeat (CFG_RESET_CYCLES - RESET_ACTS_AFTER_EDGES) @(negedge cfg_clk);
+    if (core_released_first) begin
+      core_rst_n = 1'b1;
+    end else begin
+      cfg_rst_n = 1'b1;
+    end
+    close_phase();
+    open_phase(core_released_first ? "power_up_core_released" : "power_up_cfg_released");
+    repeat (8) @(negedge cfg_clk);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    close_phase();
+    open_phase("power_up_done");
+    repeat (32) @(posedge cfg_clk);
+    close_phase();
   endtask
 
   // Core reset alone, cfg_clk running
@@ -134,14 +160,13 @@ module reset_x_tb;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (RESET_ACTS_AFTER_EDGES) @(posedge core_clk);
-    open_phase("core_rst_n_low", 1'b1, cfg_done);
+    open_phase("core_rst_n_low");
     repeat (CORE_RESET_CYCLES - RESET_ACTS_AFTER_EDGES) @(negedge core_clk);
     core_rst_n = 1'b1;
     close_phase();
-    open_phase("after_core_rst_n", 1'b1, cfg_done);
+    open_phase("after_core_rst_n");
     repeat (64) @(posedge core_clk);
     close_phase();
-    core_done = 1'b1;
   endtask
 
   // Register-port reset alone, core_clk running
@@ -149,24 +174,24 @@ module reset_x_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     repeat (RESET_ACTS_AFTER_EDGES) @(posedge cfg_clk);
-    open_phase("cfg_rst_n_low", core_done, 1'b1);
+    open_phase("cfg_rst_n_low");
     repeat (CFG_RESET_CYCLES - RESET_ACTS_AFTER_EDGES) @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     close_phase();
-    open_phase("after_cfg_rst_n", core_done, 1'b1);
+    open_phase("after_cfg_rst_n");
     repeat (32) @(posedge cfg_clk);
     close_phase();
-    cfg_done = 1'b1;
   endtask
 
-  // Every flop starts unknown, then each reset is applied alone in the
-  // order given by +order (core_first or cfg_first).
+  // Every flop starts unknown. After power-up each reset is applied alone in
+  // the order given by +order (core_first or cfg_first).
   string order = "core_first";
 
   initial begin
     void'($value$plusargs("order=%s", order));
     $display("RESET order %s", order);
     repeat (10) @(posedge core_clk);
+    power_up(order != "cfg_first");
     if (order == "cfg_first") begin
       cfg_reset();
       core_reset();
@@ -174,10 +199,10 @@ module reset_x_tb;
       core_reset();
       cfg_reset();
     end
-    open_phase("both_running", 1'b1, 1'b1);
+    open_phase("both_running");
     repeat (256) @(posedge core_clk);
     close_phase();
-    $display("RESET done");
+    $display("RESET done checks %0d", checks);
     $finish;
   end
 

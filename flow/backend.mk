@@ -61,7 +61,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/gds.inputs
 # The check passes or fails on its own; the ECO needs only its SPEF files.
 $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW)/final/$(DESIGN).odb $(FLOW)/final/$(DESIGN).gds
 	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --only parasitics -j $(BACKEND_THREADS) --out $(ECO_PARASITICS:/parasitics=) \
+	signoff run signoff/$(DESIGN).toml -D stage=final --only parasitics -j $(BACKEND_THREADS) --out $(ECO_PARASITICS:/parasitics=) \
 		> build/signoff/final_parasitics.log 2>&1 || tail -20 build/signoff/final_parasitics.log
 	test -s $(ECO_PARASITICS)/SS.spef && test -s $(ECO_PARASITICS)/FF.spef
 

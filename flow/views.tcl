@@ -110,6 +110,40 @@ regsub {\n  nom_voltage[^\n]*\n} $model "&$voltage_maps" model
 if {[regsub {(\n    area : [0-9.]+) *;? *\n} $model "\\1;\n" model] != 1} {
     error "views: no area attribute in $out_file"
 }
+
+# Arc order
+# write_timing_model lists a pin's arcs in an order that can change between
+# two runs on one database (the two setup arcs of cfg_rst_n swapped places),
+# and sign-off's rebuilt check reads that as a difference. Each pin's timing
+# groups are therefore sorted by their attributes, then by their values.
+set lines {}
+set arcs {}
+set arc {}
+foreach line [split $model \n] {
+    if {$arc ne ""} {
+        lappend arc $line
+        if {$line eq "      \}"} {
+            set arc [join $arc \n]
+            lappend arcs [list "[regsub -all -line {^\s*values\(.*\n} $arc {}]\n$arc" $arc]
+            set arc {}
+        }
+    } elseif {$line eq "      timing() \{"} {
+        set arc [list $line]
+    } else {
+        foreach pair [lsort -index 0 $arcs] {
+            lappend lines [lindex $pair 1]
+        }
+        set arcs {}
+        lappend lines $line
+    }
+}
+set sorted [join $lines \n]
+set count [regexp -all {\n      timing\(\) \{\n} $model]
+if {$arc ne "" || [llength $arcs] || [regexp -all {\n      timing\(\) \{\n} $sorted] != $count} {
+    error "views: the timing groups of $out_file could not be sorted"
+}
+puts "views: $count timing groups sorted by pin"
+set model $sorted
 set channel [open $out_file w]
 puts -nonewline $channel $model
 close $channel

@@ -106,3 +106,16 @@ max = 22022
 figure = "die_area_um2"
 min = 23421
 max = 23423
+
+# Hand-off views committed for integration, made by make views-commit
+[[rebuilt]]
+committed = "views/fansipan_vaa.lef"
+built = "build/views/fansipan_vaa.lef"
+
+[[rebuilt]]
+committed = "views/fansipan_vaa_SS.lib"
+built = "build/views/fansipan_vaa_SS.lib"
+
+[[rebuilt]]
+committed = "views/fansipan_vaa_FF.lib"
+built = "build/views/fansipan_vaa_FF.lib"
