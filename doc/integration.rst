@@ -3,13 +3,95 @@ Fansipan-VAA integration
 =========================
 
 The SoC has one instance of ``fansipan_vaa``, a hard block with nine SRAM macros
-inside. The current floorplan has a core of 219.834 by 100.170 um and a die of
-224.154 by 104.490 um. The block sits between the radar interconnect stop, which it
-abuts along its south edge, and the host of its register port, which reaches it on
-its west edge. Its outline is fixed at RTL freeze, which has not been declared yet,
-and until then it can still grow with the cell area. The specification gives the
-design and the interface document every port and register rule, and this note
-collects what the chip team needs to place, connect and bring up the block.
+inside. It abuts the radar interconnect stop along its south edge and reaches the
+host of its register port on its west edge. RTL freeze was declared on the RTL of
+commit 02f6138, and the outline was fixed with it. The die measures 224.154 by
+104.490 um around a core of 219.834 by 100.170 um. The specification gives the
+design, and the interface document gives every port and register rule.
+
+The figures in this note come from run eco-3, the post-route ECO on run final-2 and
+the latest complete run, and from the sign-off run on its database and GDS
+(signoff-3 in runs/runs.csv). Run eco-3 is not signed off, because setup at SS
+misses by 0.48 ps on one endpoint inside the predictor, so these are the figures to
+date rather than signed-off ones.
+
+Pins
+----
+
+The block has 262 signal pins, 141 on the south edge and 121 on the west edge. The
+north and east edges carry no signal pins.
+
+South edge
+~~~~~~~~~~
+
+Both streams face the interconnect stop, whose ports are frozen. The stop puts the
+input stream first from the west, then the output stream, and within each bus bit 0
+lies westmost. We wrote that order into ``flow/south_pin_order.txt``, one pin a line
+from west to east, and ``flow/floorplan.tcl`` places the south pins from that file
+alone. The specification includes the file in its section on pin placement, and
+``checks/floorplan.tcl`` holds the placed pins against it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Pins, west to east
+     - Count
+     - Interface
+   * - ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``
+     - 64
+     - channel input
+   * - ``s_axis_tuser[0]`` to ``s_axis_tuser[6]``
+     - 7
+     - channel input
+   * - ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - 3
+     - channel input
+   * - ``m_axis_tdata[0]`` to ``m_axis_tdata[63]``
+     - 64
+     - grid output
+   * - ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 3
+     - grid output
+
+Each south pin is an M5 shape 0.024 um wide and 0.192 um deep at the die edge. The
+pins are spread evenly over the core's width, about 1.548 um apart and rounded to the
+M5 tracks. In the LEF abstract of run eco-3, measured from the die's lower left
+corner, the input stream runs from x = 3.708 um (``s_axis_tdata[0]``) to 116.700 um
+(``s_axis_tready``) and the output stream from 118.284 um (``m_axis_tdata[0]``) to
+220.428 um (``m_axis_tready``).
+
+West edge
+~~~~~~~~~
+
+The west edge holds three groups of M4 pins, 0.192 um deep and 0.024 um wide. The
+clocks and resets sit at the middle of the logic band, where the ``core_clk`` trunk
+starts, with the register port above them and scan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 10 22
+
+   * - Group
+     - Pins, top to bottom
+     - Count
+     - y in run eco-3 (um)
+   * - register port
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``[15]``, ``cfg_wdata[0]`` to
+       ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
+     - 83
+     - 99.516 to 34.044
+   * - clocks and resets
+     - ``cfg_clk``, ``cfg_rst_n``, ``core_rst_n``, ``core_clk``
+     - 4
+     - 32.124 to 30.348
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to
+       ``[15]``
+     - 34
+     - 26.556 to 4.812
+
+Signals inside the block use M1 to M7. The supply pins are described under Power.
 
 Clocks
 ------
@@ -38,19 +120,214 @@ path from one to the other at the block's pins. A chip that derives ``cfg_clk`` 
 ``core_clk`` by a divider can keep doing so, and the block still treats the two as
 asynchronous. The register port is timed against ``cfg_clk`` at the block's own pin.
 
-Port timing is budgeted from the mean clock arrival at the block's port registers.
-The stream inputs may arrive 380 ps after the ``core_clk`` edge, and the stream
-outputs, both ready signals included, must be valid 420 ps before the next one. The
-register port has 2.0 ns outside the block in each direction. The block is timed
-with its inputs driven by ``BUFx4_ASAP7_75t_R`` and its outputs loaded with 4 fF.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The chip balances its own tree against the block's insertion delay, the arrival of
+the clock at the block's registers after its clock pin. The table gives it for run
+eco-3 with sign-off's SPEF of that run. ``checks/clock_tree.tcl`` takes the rising
+edge at every register clock pin, midway between early and late arrival, and the
+table gives the mean, the earliest and the latest. The check drives each clock pin
+through the SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The last column
+is the mean from an ideal edge at the pin, without that driver, which a separate
+OpenROAD session measured on the same files with the SDC less its
+``set_driving_cell`` line. The Liberty models are timed the same way, without the
+driver, and give the tree's earliest and latest arrival as ``min_clock_tree_path``
+and ``max_clock_tree_path`` on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 14 14 14 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+     - Mean, ideal edge (ps)
+   * - ``core_clk``
+     - SS
+     - 4,292
+     - 317.7
+     - 266.6
+     - 353.7
+     - 308.0
+   * - ``core_clk``
+     - FF
+     - 4,292
+     - 202.6
+     - 167.4
+     - 227.2
+     - 198.0
+   * - ``cfg_clk``
+     - SS
+     - 88
+     - 152.3
+     - 148.4
+     - 159.9
+     - 126.1
+   * - ``cfg_clk``
+     - FF
+     - 88
+     - 89.3
+     - 86.5
+     - 94.0
+     - 78.9
+
+The mean ``core_clk`` insertion at SS misses the block's own target of 300 ps, which
+the check fails on run eco-3. For the chip it is a latency to balance and no timing
+fault. The check judges its limits at SS only. The FF rows come from the same
+check run with ``CORNER=FF``, which reports the figures and judges only the
+annotation of the parasitics.
+
+Port timing
+-----------
+
+The port budgets count from the clock edge at the block's registers, taken at the
+mean arrival over all registers of the clock. The SDC names the register nearest that
+mean as the reference pin of every port delay. When the chip balances its tree to
+the insertion delay above, that edge is the one at the stop's own flops. The stream
+inputs may then arrive 380 ps after the ``core_clk`` edge, and the stream outputs,
+both ready signals included, are valid 420 ps before the next one. The register
+port has 2.0 ns outside the block in each direction on ``cfg_clk``. Hold is checked
+with 0 ps outside. The block is timed with its inputs driven by
+``BUFx4_ASAP7_75t_R`` and its outputs loaded with 4 fF.
+
+The table gives the worst slack of the port paths in ``func`` mode of run eco-3, from
+sign-off's timing tables of that run (``timing/func/SS`` and ``timing/func/FF`` in its
+output folder), grouped by port. A separate OpenROAD session that searched the paths
+from and to each group on the same database and SPEF gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 11 13 13 12 13
+
+   * - Ports
+     - Count
+     - Outside
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - stream inputs (``s_axis_*``, ``m_axis_tready``)
+     - 74
+     - 380 ps
+     - 22.2
+     - 255.5
+     - 76.8
+     - 28.3
+   * - stream outputs (``m_axis_*``, ``s_axis_tready``)
+     - 67
+     - 420 ps
+     - 157.0
+     - 332.6
+     - 129.6
+     - 62.1
+   * - register port inputs
+     - 50
+     - 2.0 ns
+     - 1,602.0
+     - 1,732.4
+     - 44.2
+     - 17.2
+   * - register port outputs
+     - 33
+     - 2.0 ns
+     - 1,607.5
+     - 1,745.9
+     - 93.4
+     - 45.7
+
+The tightest port is ``m_axis_tready`` at SS, with 22.2 ps left on its path to the
+clock gate enables of the output packer's entries. The stop must therefore keep its
+path to that pin within the 380 ps budget.
+
+Power
+-----
+
+Supply pins and grid
+~~~~~~~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each has ten
+vertical pins 1.6 um wide at a pitch of 21.6 um, over the core's height from y =
+2.151 to 102.339 um. The first pair lies at x = 6.36 um (``VSS``) and 9.56 um
+(``VDD``). The LEF abstract blocks M9, as every other layer, over the extent of the
+block's shapes, so the chip's grid meets the block only on these pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Layer
+     - Power grid inside the block
+   * - M1, M2
+     - Rails along the standard-cell rows, 0.018 um wide.
+   * - M4
+     - The macros' own supply stripes, picked up by the M5 straps.
+   * - M5, M6
+     - Straps over cells and macros, 0.12 um (M5) and 0.288 um (M6) wide, a pair
+       every 5.4 um.
+   * - M7
+     - Vertical straps 0.544 um wide, a pair every 21.6 um, which carry the vias
+       from M6 to M8. Signals use the M7 tracks between them.
+   * - M8, M9
+     - Straps 1.6 um wide, a pair every 21.6 um, power only. The M9 straps are the
+       supply pins.
+
+IR drop
+~~~~~~~
+
+The block's share of the static IR drop is 3% of the supply on each rail, from its
+M9 pins to the farthest cell, judged at the typical corner (0.7 V), that is 21 mV.
+The chip's own grid drop up to those pins adds to it, so the chip must hold its
+share of the total below the chip's limit less these 3%. In the sign-off run on
+eco-3, with ideal supplies on the ten M9 pins of each net and the power below, the
+drop was 2.44% (17.1 mV) on ``VDD`` at grid plane 4 and 2.37% (16.6 mV) on ``VSS``
+at grid plane 1.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check of run eco-3 gives 47.8 mW at TT on the testbench's workload
+run, with the activity of the final netlist in simulation and sign-off's parasitics.
+It is an estimate, because each SRAM macro has only a typical Liberty view. The
+macros count that view's power plus 2 mW per grid plane and 3 mW per table on top (the
+``fakeram7_256x32`` master carries 2 mW for all seven of its instances).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Group (run eco-3, TT)
+     - Power (mW)
+   * - clock network
+     - 1.28
+   * - registers
+     - 0.43
+   * - combinational logic
+     - 0.67
+   * - SRAM macros
+     - 45.38
+   * - total
+     - 47.76
+
+The testbench marks a steady-state window of 1.8 us for the power run, but the
+sign-off configuration names no window, so the figure averages over the whole
+workload run (49.1 us). Most of that time passes before the first cell, while the
+tables are loaded through the register port, so the logic's 2.4 mW lies well below
+its power while streaming. Glitch power is not counted.
 
 Resets
 ------
 
 ``core_rst_n`` and ``cfg_rst_n`` are asynchronous, active-low inputs, each
-synchronized inside the block. They can be asserted together at power-up and
-released in either order. ``core_clk`` must run while ``core_rst_n`` is low, and both
-clocks while ``cfg_rst_n`` is low.
+synchronized inside the block. Both must be asserted at power-up, and they can be
+released in either order. The core side of the register handshake is reset by
+``cfg_rst_n`` alone, so that a core reset never repeats or drops an access, and until
+``cfg_rst_n`` has been asserted once that side is unknown and could perform a
+register write. ``core_clk`` must run while ``core_rst_n`` is low, and both clocks
+while ``cfg_rst_n`` is low. After power-up each reset can be applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +339,13 @@ clocks while ``cfg_rst_n`` is low.
    * - ``core_rst_n``
      - 4 ``core_clk`` cycles (4 ns)
      - Turns the block off and loses every cell and grid in flight. Registers
-       return to their reset values, and the tables keep their contents.
+       return to their reset values, and the tables keep their contents. A register
+       access that arrives meanwhile waits and is performed after the reset, and an
+       access already acknowledged is not repeated.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (32 ns)
-     - Returns the register handshake to idle and drops an access in flight. The
+     - Returns both sides of the register handshake to idle. An access in flight
+       is never acknowledged, although the core may already have performed it. The
        streams keep running.
 
 The ``cfg_rst_n`` minimum is a hard rule. A shorter pulse can let the block repeat
@@ -92,8 +372,8 @@ the table and enable again. Disabling takes effect at the end of the cell in
 progress, and its grid still leaves. After a core reset the tables are still
 loaded, so ``GAP_COUNT`` and ``CONTROL`` are all that must be written again.
 
-Modes
------
+Modes and scan
+--------------
 
 .. list-table::
    :header-rows: 1
@@ -113,76 +393,121 @@ Modes
      - Scan shift on 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, both
        clocks at 100 MHz. The synchronized resets follow their pins.
 
-The 4,370 scan flops form chains of 273 or 274 flops. Chain 0 starts with the 87
-``cfg_clk`` flops and passes to ``core_clk`` flops through a lockup latch, and every
-other chain is on ``core_clk`` alone. Every scan flop passes its data on its inverted
-output, so a chain of odd length (273 flops) returns its input inverted.
-
-Pins
-----
-
-The south edge carries both streams, 141 pins, in the order of the interconnect
-stop's frozen ports. The input stream comes first, from the west, with bit 0 of each
-bus westmost, followed by the output stream. The specification lists the full order
-in its section on pin placement, and the flow places the pins from the same file.
-The west edge carries the register port, both clocks, both resets and the scan
-ports, 121 pins. The north and east edges carry no pins.
-
-Signals inside the block use M1 to M7, while M8 and M9 carry its power grid only.
-The supply pins ``VDD`` and ``VSS`` are on M9 across the block.
-
-Power
------
-
-The static IR drop inside the block is at most 3% of the supply on each rail,
-measured from the block's M9 supply pins. The chip's own grid drop up to those pins
-adds to it, so the chip must hold its share of the total below the chip's limit less
-these 3%. The block's IR run counts each grid plane 2 mW and each table 3 mW above
-the macros' own Liberty power, about 45 mW for the macros in all. The total power
-of the block comes from the workload run and is reported with the hand-off.
-
-Deliverables
-------------
-
-``make views`` writes the hand-off views into ``build/views/`` from the database
-of the post-route ECO, and ``make check-views`` holds them against each other and
-against that database.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 4,370 scan flops are
+stitched into the chains below, as ``flow/scan_stitch.tcl`` reports them in
+``build/flow/scan/chains.txt`` and as a trace from each ``scan_out`` back to its
+``scan_in`` found them in the routed database of run eco-3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 16 16 48 20
+
+   * - Chains
+     - Flops
+     - Clocks in shift order
+     - Lockup latches
+   * - 0
+     - 274
+     - 87 ``cfg_clk``, then 187 ``core_clk``
+     - 1
+   * - 1
+     - 274
+     - ``core_clk``
+     - 0
+   * - 2 to 15
+     - 273 each
+     - ``core_clk``
+     - 0
+
+In ``shift`` both clocks run at 100 MHz, and the shift constraints time them in
+phase. Chain 0 passes from its last ``cfg_clk`` flop to its first ``core_clk`` flop
+through a lockup latch (``DLLx1``), clocked like that flop and transparent while
+``cfg_clk`` is low. It holds the bit through the high half of the cycle, so a
+``core_clk`` that arrives later than ``cfg_clk`` does not lose it. The scan shift
+simulation passed with ``core_clk`` 2.5 ns late (runs/scan.rst). Every scan flop
+passes its data on its inverted output, and the chains hold only buffers and the
+latch besides, so a chain of odd length (273 flops) returns its input inverted.
+
+The scan ports have 3.0 ns outside the block in ``shift``, 30% of the 10 ns period.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``, and ``make
+check-views`` holds them against each other and against their database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
 
    * - View
+     - Corner or mode
      - Use
    * - ``fansipan_vaa.gds``
+     - none
      - Layout for the chip's assembly and checks.
    * - ``fansipan_vaa.lef``
-     - Abstract with outline, pins and obstructions for chip floorplanning and
-       routing. Every layer from M1 to M9 is blocked over the extent of the block's
-       shapes.
-   * - ``fansipan_vaa_SS.lib``, ``fansipan_vaa_FF.lib``
-     - Timing models in ``func`` mode for chip setup (SS) and hold (FF) analysis.
+     - none
+     - Abstract with the outline, pins and obstructions for chip floorplanning and
+       routing. Every layer from M1 to M9 is blocked over the extent of the
+       block's shapes.
    * - ``fansipan_vaa.v``
-     - The final netlist for chip simulation and equivalence, without taps and
-       fill.
+     - none
+     - The final netlist for chip simulation and equivalence, without taps, end
+       caps, fill and decaps.
+   * - ``fansipan_vaa_SS.lib``
+     - ``func``, SS (0.63 V, 100 C)
+     - Timing model for chip setup analysis.
+   * - ``fansipan_vaa_FF.lib``
+     - ``func``, FF (0.77 V, 0 C)
+     - Timing model for chip hold analysis.
    * - ``fansipan_vaa_SS.spef``, ``fansipan_vaa_FF.spef``
-     - Sign-off extraction of the block at each corner.
+     - SS, FF
+     - Sign-off's extraction of the block. The kit has one set of extraction
+       rules, so both files are the same extraction.
    * - ``fansipan_vaa.sdc``, ``fansipan_vaa_shift.sdc``
-     - The block's constraints in ``func`` and ``shift`` mode.
+     - ``func``, ``shift``
+     - The block's constraints in each mode, as resolved on the database.
 
-Every SRAM macro has only a typical Liberty view, so the block's SS and FF models
-carry a 10% derate on the SRAM arcs, and their SRAM figures are estimates. In the
-models ``scan_en`` and ``test_mode`` have no arcs, because ``func`` holds them at 0.
+No view covers the typical corner, at which sign-off judges power and IR drop.
+
+The Liberty models describe ``func`` mode alone. ``scan_en`` and ``test_mode`` have
+no arcs there, because ``func`` holds them at 0, and ``shift`` has no model. The
+reset pins carry setup arcs from their one-period bound and no hold arc. The models
+hold no power data. Every SRAM macro has only a typical Liberty view, so the models
+carry a 10% derate on the SRAM arcs, and their SRAM figures are estimates.
+
+Committed copies
+~~~~~~~~~~~~~~~~
+
+``views/`` holds the LEF abstract and the two Liberty models, which integration reads
+first. ``make views-commit VIEWS_RUN=eco-4`` (with the run's name) builds the views,
+runs ``make check-views`` and copies those three files into ``views/``. The first
+two lines of each copy name the run, the source database and the command that built
+it, and nothing that changes between identical builds. The copies now in ``views/``
+are of run eco-3. Sign-off's rebuilt check compares them with a fresh build in
+``build/views/``, the LEF word for word and the Liberty figures within 1% or 0.5 ps.
+That check was not part of the sign-off run on eco-3.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
 
-Each view is written by ``flow/views.tcl`` in an OpenROAD session of its own. The
+``flow/views.mk`` builds the views from the ECO database in ``build/flow/eco/``.
+``VIEWS_STAGE`` names another stage, and ``VIEWS_FLOW`` the stage folders of another
+run, such as a copy kept under ``build/``. ``VIEWS_RUN`` names the run in the
+headers of the LEF and the models. Without it the build takes the name from the
+committed ``views/fansipan_vaa.lef``, so that a rebuild for sign-off matches the
+copies, and stops if there is none. The
 timing views are computed on sign-off's SPEF of their corner, and
-``VIEWS_PARASITICS`` must name the extraction of the same database
-(``VIEWS_STAGE``). Unless it names other files, the build runs sign-off's
-extraction on that database into ``build/signoff/views_parasitics/``. Two properties of ``write_timing_model`` decide how the models
-are made.
+``VIEWS_PARASITICS`` must name the extraction of the same database. Unless it names
+other files, the build runs sign-off's extraction on that database into
+``build/signoff/views_parasitics/``. The GDS and the SPEF files are copied as they
+are.
+
+Each other view is written by ``flow/views.tcl`` in an OpenROAD session of its own.
+The abstract comes from ``write_abstract_lef -bloat_occupied_layers`` and the
+netlist from ``write_verilog`` with the physical-only cells removed. Three
+properties of ``write_timing_model`` decide how the models are made.
 
 With both corners loaded in one session, the fast model gets the slow corner's
 clock-to-output, and the chip would then miss hold violations at the block's
@@ -196,11 +521,17 @@ therefore timed with ``build/views/work/model.sdc``, which the build makes from
 the project's SDC by deleting its ``set_driving_cell`` line. The build stops if
 the SDC has no such line or keeps one in another form.
 
+The order of a pin's timing groups can change between two runs on one database
+(the two setup arcs of ``cfg_rst_n`` once swapped places), and the rebuilt check
+would read that as a difference. The build therefore sorts each pin's timing groups
+after writing, by their attributes and then by their values, and stops if the count
+of groups changes.
+
 ``write_timing_model`` also lists the supply ports as signal inputs, so the build
 turns ``VDD`` and ``VSS`` into ``pg_pin`` groups at the corner's voltage. The SDC
-views are written by ``write_sdc`` from a timed session, because the port budgets
-refer to the register nearest the mean clock arrival, which only timing can find.
-They need no script of the project.
+views are written by ``write_sdc`` from a timed session at SS, because the port
+budgets refer to the register nearest the mean clock arrival, which only timing can
+find.
 
 ``make check-views`` requires the same pins with the same directions in the LEF,
 both models, the netlist and the database, and the LEF size equal to the die. Each

@@ -681,8 +681,9 @@ Power grid
 The grid has M1 rails along the standard-cell rows, straps on M5 and M6 over cells
 and macros, and M8 and M9 straps that carry power only. The macros bring their
 supplies out as M4 stripes, which the M5 straps pick up. The block's supply pins
-(``VDD``, ``VSS``) are on M9. Signals use M1 to M7, and M7 carries no strap, only
-the via stacks between M6 and M8.
+(``VDD``, ``VSS``) are on M9. Signals use M1 to M7. M7 also carries narrow straps
+(0.544 um every 21.6 um, under those of M8) that join M6 to M8, which leaves almost
+all of its tracks to signals.
 
 IR budget
 ~~~~~~~~~
@@ -889,15 +890,17 @@ read.
      - What it holds
    * - ``floorplan.tcl``
      - Outline and starting utilization, macro order, orientation and bank channels,
-       the gap table strip, keep-outs, pin order and sides, scan flops, scan enables
-       and chains, and the routing layers.
+       the gap table strip, keep-outs, the arrangement of the unit regions and the
+       share of each unit's cells inside its region, pin order and sides, scan flops,
+       scan enables and chains, and the routing layers.
    * - ``utilization.tcl``
-     - Utilization of the core and the window region with its density.
+     - Utilization of the core, and the window, predictor and packer regions with
+       their densities.
    * - ``slvt_share.tcl``
      - SLVT cells at most 25% of all cells.
    * - ``predictor_loop.tcl``
      - At most four register stages from a window slot read to a slot write, on the
-       synthesized netlist.
+       synthesized netlist and on the final one.
    * - ``flow_sanity.tcl``
      - The flow's assertions after global placement: every SDC object matches, no
        endpoint is unconstrained, the macros are legal and every supply pin is
@@ -906,8 +909,13 @@ read.
      - A shift simulation of the stitched netlist through every chain, once with the
        clocks in phase and once with ``core_clk`` delayed by 2.5 ns.
    * - ``reset_x.tcl``
-     - A four-state simulation of the RTL in which no control output is unknown
+     - A four-state simulation of the RTL and of the final netlist in which no
+       control output is unknown after power-up with both resets asserted, and
        after each reset alone, in both orders.
+   * - ``clock_tree.tcl``
+     - Mean ``core_clk`` insertion below 300 ps and the stream port registers within
+       30 ps of the mean arrival at SS, on the final database with sign-off's
+       extracted parasitics.
 
 The test command is ``make test``, which CI runs. It runs the model tests and the
 check of the generated cases, the documents' check, the unit testbenches, the

@@ -111,6 +111,25 @@ build/ had the reset of ``entry_valid`` removed from vaa_output_packer.sv::
    FAIL  cfg_first both_running m_axis_tvalid last x, 256 of 256 samples unknown
    reset_x: 18 passed, 14 failed, 0 skipped
 
+Reset X on the final netlist
+----------------------------
+
+Since commit ba74a05 the check also runs on a flow netlist (``make reset-x-netlist``), with
+the kit's cell models in place of the LVT and SLVT names and taps and fill dropped. On the
+netlist of run eco-3 the old sequence failed: after ``core_rst_n`` alone, with ``cfg_rst_n``
+never asserted, ``s_axis_tready`` was unknown in 48 of 64 samples. The core side of the
+register handshake is reset only by the register-port reset (design review R3), so until
+``cfg_rst_n`` has been asserted once a register write can still reach ``CONTROL``. The RTL
+run had passed because Icarus takes the else branch of an ``if`` on an unknown condition.
+The bench now powers up with both resets asserted together, as the integration notes
+require, and then applies each reset alone in both orders::
+
+   reset_x: 64 passed, 0 failed, 0 skipped        (RTL)
+   reset_x: 65 passed, 0 failed, 0 skipped        (netlist of run eco-3)
+
+A core reset alone on a block whose register port was never reset is no longer simulated.
+It is listed as a limitation of power-up in the integration notes.
+
 Not checked
 -----------
 

@@ -119,3 +119,11 @@ built = "build/views/fansipan_vaa_SS.lib"
 [[rebuilt]]
 committed = "views/fansipan_vaa_FF.lib"
 built = "build/views/fansipan_vaa_FF.lib"
+
+# Power and IR over the workload's steady state, which the testbench marks
+# from the end of its third grid to the end of its last. Over the whole run,
+# most of which loads the tables, eco-3 read 47.8 mW; this window gave
+# 60.2 mW and 2.51% of drop on the same database.
+[power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
