@@ -69,6 +69,7 @@ $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef &: $(FLOW)/final/$(DESIGN).o
 # detailed route, GDS, and timing on the round's own extraction
 $(FLOW)/eco/$(DESIGN).gds $(FLOW)/eco/$(DESIGN).odb $(FLOW)/eco/$(DESIGN).def $(FLOW)/eco/$(DESIGN).v &: \
 		$(FLOW)/eco.inputs
+	@rm -rf $(FLOW)/eco $(FLOW)/eco_round_*
 	@mkdir -p $(FLOW)/eco
 	@echo "eco: log in $(FLOW)/eco.log"
 	@start=$$(date +%s); \

@@ -20,7 +20,7 @@ route() {
     for attempt in 1 2 3 4 5; do
         log=$out/eco_route_$attempt.log
         echo "eco route, attempt $attempt: log in $log"
-        if ECO_UNROUTE_PINS="$pins" $OPENROAD flow/eco_route.tcl > "$log" 2>&1; then
+        if ECO_UNROUTE_PINS="$pins" env $OPENROAD flow/eco_route.tcl > "$log" 2>&1; then
             return 0
         fi
         # A pin without access point (DRT-1231) is routed again with every
@@ -39,7 +39,7 @@ route() {
 for round in $(seq 1 $rounds); do
     echo "eco round $round: repair of $source_odb on $parasitics"
     mkdir -p $out
-    ECO_SOURCE_ODB=$source_odb ECO_PARASITICS=$parasitics $OPENROAD flow/eco.tcl > $out/eco.log 2>&1 ||
+    ECO_SOURCE_ODB=$source_odb ECO_PARASITICS=$parasitics env $OPENROAD flow/eco.tcl > $out/eco.log 2>&1 ||
         { tail -20 $out/eco.log; exit 1; }
     route || exit 1
     $KLAYOUT -zz -r flow/gds.py -rd design=$DESIGN -rd flow_home=$FLOW_HOME \
@@ -56,7 +56,7 @@ for round in $(seq 1 $rounds); do
     fi
     missed=0
     for corner in SS FF; do
-        CORNER=$corner ECO_CHECK_PARASITICS=$extraction/parasitics $OPENROAD flow/eco_timing.tcl \
+        CORNER=$corner ECO_CHECK_PARASITICS=$extraction/parasitics env $OPENROAD flow/eco_timing.tcl \
             > $out/timing_$corner.log 2>&1 || { tail -20 $out/timing_$corner.log; exit 1; }
         grep '^eco_timing:' $out/timing_$corner.log
         if awk '$4 < 0 || $6 < 0 { bad = 1 } END { exit !bad }' $out/timing_$corner.txt; then

@@ -15,3 +15,10 @@ signoff-2,3504476,2026-12-22,whole sign-off run (recorded),-3.47,-5.5,+5.7 (wors
 eco-2,3504476,2026-12-22,ECO detailed route (stopped),5.0 (estimate),,15.0 (estimate),,476 at stop,22021,,stopped in its second router pass on DRT-1231 (ingress/beat_data[16]/D); the caught Tcl error names no pin; no database written
 eco-3,3f5c25e,2026-12-22,ECO route and GDS,5.0 (estimate),,15.0 (estimate),,0,22021,,port-register clock step (72 registers) and 105 repair cells; route attempt 1 stopped on the same pin; attempt 2 with that flop's nets unrouted ended at 0 violations in 45 minutes
 signoff-3,3f5c25e,2026-12-22,whole sign-off run on eco-3 (recorded),-0.48,-0.48,+14.2 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; setup on 1 endpoint open in signoff/pending
+place-4,fa63730,2026-12-22,detailed placement,1.9,0.0,,,,22021,58533,window / predictor / packer regions; 20 worst predictor endpoints carry 106.5 um of data-path wire (252.5 um on final-2); 3.7% SLVT
+cts-3,fa63730,2026-12-22,clock tree,14.7,0.0,25.3 (SS) / 9.3 (FF),,,22021,62842,SLVT tree and gates: insertion 264.8 ps mean at SS (338.1 in cts-2); port registers up to 34.0 ps late (packer and reset synchronizer); not taken further
+groute-3,fa63730,2026-12-22,global route,12.1,0.0,33.7 (SS) / 15.7 (FF),0,,22021,65388,judged only; the clock tree was rebuilt with the late-register step
+cts-4,fa63730,2026-12-22,clock tree,14.7,0.0,25.3 (SS) / 9.3 (FF),,,22021,62776,350 late port registers moved one buffer up: port registers -21.9 to +20.1 ps of the 264.0 ps mean; skew 78.0 ps
+groute-4,fa63730,2026-12-22,global route,11.7,0.0,35.3 (SS) / 15.8 (FF),0,,22021,65446,no overflow; 7.1% SLVT; worst paths shared by ingress and predictor multipliers
+droute-3,fa63730,2026-12-22,detailed route,,,,0,0,22021,65446,eight router iterations (21883 to 0 violations); 67 minutes at 8 threads
+final-3,fa63730,2026-12-22,fill and GDS,26.2,0.0,4.4 (SS) / 0.7 (FF),0,0,22021,65446,flow's own extraction (OpenRCX) in a two-corner session

@@ -2,11 +2,11 @@
 include = "signoff/fansipan_vaa.limits.toml"
 design = "design.json"
 
-# The stage whose database and GDS are judged: final, or eco after the
-# post-route ECO; an earlier one (-D stage=groute) serves the netlist checks
+# The stage whose database and GDS are judged: eco, the post-route ECO, or
+# final before it; an earlier one (-D stage=groute) serves the netlist checks
 # before routing is done
 [vars]
-stage = "final"
+stage = "eco"
 
 [files]
 synth = "build/flow/synth/fansipan_vaa.v"
