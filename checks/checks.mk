@@ -60,3 +60,11 @@ check-predictor-loop-final:
 
 reset-x-netlist:
 	$(call run_check,reset_x_netlist,RESET_X_NETLIST=$(NETLIST) $(CHECK_OPENROAD) checks/reset_x.tcl)
+
+# Formal equivalence of the RTL with its surviving mutants 18 and 93. With
+# MUTANT_EQUIVALENCE_MUTANTS=control it takes observable mutants instead, and
+# its proofs must then fail with counterexamples.
+MUTANT_EQUIVALENCE_MUTANTS ?= survivors
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	$(call run_check,mutant_equivalence_$(MUTANT_EQUIVALENCE_MUTANTS),MUTANT_EQUIVALENCE_RTL=rtl MUTANT_EQUIVALENCE_MUTANTS=$(MUTANT_EQUIVALENCE_MUTANTS) checks/mutant_equivalence.sh)
