@@ -366,27 +366,67 @@ dict for {net_name pins} $early {
 # The packer's output registers sit behind clock gates in the south-east
 # strip, farthest from the trunk, and the core reset synchronizer, which
 # gates s_axis_tready and m_axis_tvalid, hung on a far leaf: up to 34 ps after
-# the mean in the first run with the SLVT tree. Such a register moves from its
-# leaf net to the net that feeds its leaf buffer, one buffer earlier.
+# the mean in the first run with the SLVT tree. Such a register moves one
+# buffer up, onto a copy of the buffer that feeds its leaf buffer. Hanging
+# them on that buffer's own net instead (run cts-4) gave one packer net 70
+# loads and a trunk net a register 60 um away, and 75 clock pins reached
+# 102 ps of slew at TT against 60 ps after routing. Each copy therefore takes
+# at most late_group_size registers of one parent, in order of x, and sits at
+# their centroid.
+set late_group_size 12
 estimate_parasitics -placement
-set late_moves 0
+set late [dict create]
 foreach entry [port_register_offsets ss] {
     lassign $entry pin offset
     if {$offset <= $late_limit} continue
     set iterm [sta::sta_to_db_pin $pin]
-    set leaf [$iterm getNet]
-    set driver ""
-    foreach candidate [$leaf getITerms] {
+    set leaf_driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
         if {[$candidate isOutputSignal]} {
-            set driver [$candidate getInst]
+            set leaf_driver [$candidate getInst]
         }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    $iterm disconnect
-    $iterm connect [[$driver findITerm A] getNet]
-    incr late_moves
+    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+    set parent ""
+    foreach candidate [[[$leaf_driver findITerm A] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set parent [$candidate getInst]
+        }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+    set box [[$iterm getInst] getBBox]
+    dict lappend late [$parent getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
 }
-puts "cts: $late_moves late port registers moved one buffer up their tree"
+set late_moves 0
+set late_index 0
+dict for {parent_name registers} $late {
+    set parent [$block findInst $parent_name]
+    set feed [[$parent findITerm A] getNet]
+    set registers [lsort -integer -index 0 $registers]
+    for {set first 0} {$first < [llength $registers]} {incr first $late_group_size} {
+        set group [lrange $registers $first [expr {$first + $late_group_size - 1}]]
+        set copy [odb::dbInst_create $block [$parent getMaster] port_clock_early_$late_index]
+        set early_net [odb::dbNet_create $block port_clock_early_net_$late_index]
+        $early_net setSigType CLOCK
+        set x 0
+        set y 0
+        foreach register $group {
+            lassign $register register_x register_y iterm
+            $iterm disconnect
+            $iterm connect $early_net
+            incr x $register_x
+            incr y $register_y
+        }
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $early_net
+        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $copy setPlacementStatus PLACED
+        incr late_moves [llength $group]
+        incr late_index
+    }
+}
+puts "cts: $late_moves late port registers moved one buffer up their tree, onto $late_index copies of its buffers"
 detailed_placement
 estimate_parasitics -placement
 port_register_offsets ss

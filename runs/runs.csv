@@ -22,3 +22,7 @@ cts-4,fa63730,2026-12-22,clock tree,14.7,0.0,25.3 (SS) / 9.3 (FF),,,22021,62776,
 groute-4,fa63730,2026-12-22,global route,11.7,0.0,35.3 (SS) / 15.8 (FF),0,,22021,65446,no overflow; 7.1% SLVT; worst paths shared by ingress and predictor multipliers
 droute-3,fa63730,2026-12-22,detailed route,,,,0,0,22021,65446,eight router iterations (21883 to 0 violations); 67 minutes at 8 threads
 final-3,fa63730,2026-12-22,fill and GDS,26.2,0.0,4.4 (SS) / 0.7 (FF),0,0,22021,65446,flow's own extraction (OpenRCX) in a two-corner session
+signoff-final-4,24fb5e1,2026-12-23,whole sign-off run on the routed database (clean-checkout rebuild; not recorded),26.2,0.0,+3.2 (worst corner),0,0,22021,,SIGNOFF FAIL: clock slew at TT on 75 pins (102.3 ps) from the late-register step; signal slew on 35 window pins (0.375 ns); stale setup row; no views to compare; record moved
+eco-4,24fb5e1,2026-12-23,post-route ECO (two rounds),21.4,0.0,35.5 (SS) / 15.0 (FF),,0,22021,,round 1: 5 slew and 28 hold buffers; two DRT-1231 restarts; setup -22.6 ps on m_axis_tready behind three hold buffers; round 2 met setup and hold on its own extraction
+cts-5,uncommitted (see runs/backend_third.rst),2026-12-23,clock tree,14.7,0.0,25.3 (SS) / 11.9 (FF),,,22021,62970,late port registers on 38 copies of their parent buffer (at most 12 each): port registers -22.6 to +24.2 ps of the 264.7 ps mean; skew 67.8 ps; estimated clock slew at TT at most 65 ps
+groute-5,uncommitted (see runs/backend_third.rst),2026-12-23,global route,10.4,0.0,35.0 (SS) / 13.3 (FF),0,,22021,65582,judged only; not routed in detail this session; 7.1% SLVT
