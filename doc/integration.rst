@@ -9,11 +9,16 @@ commit 02f6138, and the outline was fixed with it. The die measures 224.154 by
 104.490 um around a core of 219.834 by 100.170 um. The specification gives the
 design, and the interface document gives every port and register rule.
 
-The figures in this note come from run eco-3, the post-route ECO on run final-2 and
-the latest complete run, and from the sign-off run on its database and GDS
-(signoff-3 in runs/runs.csv). Run eco-3 is not signed off, because setup at SS
-misses by 0.48 ps on one endpoint inside the predictor, so these are the figures to
-date rather than signed-off ones.
+The figures in this note come from run eco-4, the post-route ECO in two rounds on a
+rebuild from a clean checkout of commit 24fb5e1, and from the whole sign-off run on
+its database and GDS (signoff-4 in the table of runs). Run eco-4 is not signed off.
+Sign-off ends OPEN with 27 checks passed, because the clock slew at TT reaches 102.7
+ps on 75 of the 4,371 clock pins against a limit of 60 ps. The cause is the clock
+tree's step for late registers. A fix in ``flow/cts.tcl`` has been judged at clock
+tree and global route (run cts-5) but not yet routed. Setup passes by 25.3 ps and
+hold by 15.0 ps at the worst corner. The few figures that were not measured again on
+eco-4 are marked as of run eco-3, and all of them are figures to date rather than
+signed-off ones.
 
 Pins
 ----
@@ -56,7 +61,7 @@ alone. The specification includes the file in its section on pin placement, and
 
 Each south pin is an M5 shape 0.024 um wide and 0.192 um deep at the die edge. The
 pins are spread evenly over the core's width, about 1.548 um apart and rounded to the
-M5 tracks. In the LEF abstract of run eco-3, measured from the die's lower left
+M5 tracks. In the LEF abstract of run eco-4, measured from the die's lower left
 corner, the input stream runs from x = 3.708 um (``s_axis_tdata[0]``) to 116.700 um
 (``s_axis_tready``) and the output stream from 118.284 um (``m_axis_tdata[0]``) to
 220.428 um (``m_axis_tready``).
@@ -75,7 +80,7 @@ starts, with the register port above them and scan below.
    * - Group
      - Pins, top to bottom
      - Count
-     - y in run eco-3 (um)
+     - y in run eco-4 (um)
    * - register port
      - ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``[15]``, ``cfg_wdata[0]`` to
        ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
@@ -125,7 +130,10 @@ Insertion delay
 
 The chip balances its own tree against the block's insertion delay, the arrival of
 the clock at the block's registers after its clock pin. The table gives it for run
-eco-3 with sign-off's SPEF of that run. ``checks/clock_tree.tcl`` takes the rising
+eco-3 with sign-off's SPEF of that run, because the check has not been run on
+eco-4. The table therefore does not describe the tree of the views now committed,
+whose Liberty models carry eco-4's own earliest and latest arrival.
+``checks/clock_tree.tcl`` takes the rising
 edge at every register clock pin, midway between early and late arrival, and the
 table gives the mean, the earliest and the latest. The check drives each clock pin
 through the SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The last column
@@ -178,7 +186,7 @@ and ``max_clock_tree_path`` on each clock pin.
 The mean ``core_clk`` insertion at SS misses the block's own target of 300 ps, which
 the check fails on run eco-3. For the chip it is a latency to balance and no timing
 fault. The check judges its limits at SS only. The FF rows come from the same
-check run with ``CORNER=FF``, which reports the figures and judges only the
+check run on eco-3 with ``CORNER=FF``, which reports the figures and judges only the
 annotation of the parasitics.
 
 Port timing
@@ -194,10 +202,11 @@ port has 2.0 ns outside the block in each direction on ``cfg_clk``. Hold is chec
 with 0 ps outside. The block is timed with its inputs driven by
 ``BUFx4_ASAP7_75t_R`` and its outputs loaded with 4 fF.
 
-The table gives the worst slack of the port paths in ``func`` mode of run eco-3, from
-sign-off's timing tables of that run (``timing/func/SS`` and ``timing/func/FF`` in its
-output folder), grouped by port. A separate OpenROAD session that searched the paths
-from and to each group on the same database and SPEF gave the same figures.
+The table gives the worst slack of the port paths in ``func`` mode of run eco-4, from
+the timing tables of sign-off run signoff-4 (``timing/func/SS`` and ``timing/func/FF``
+in its output folder), grouped by port. On run eco-3 a separate OpenROAD session that
+searched the paths from and to each group gave the same figures as sign-off's tables.
+That comparison was not repeated on eco-4.
 
 .. list-table::
    :header-rows: 1
@@ -213,34 +222,34 @@ from and to each group on the same database and SPEF gave the same figures.
    * - stream inputs (``s_axis_*``, ``m_axis_tready``)
      - 74
      - 380 ps
-     - 22.2
-     - 255.5
-     - 76.8
-     - 28.3
+     - 27.5
+     - 237.0
+     - 73.3
+     - 20.0
    * - stream outputs (``m_axis_*``, ``s_axis_tready``)
      - 67
      - 420 ps
-     - 157.0
-     - 332.6
-     - 129.6
-     - 62.1
+     - 115.6
+     - 283.8
+     - 102.2
+     - 44.7
    * - register port inputs
      - 50
      - 2.0 ns
-     - 1,602.0
-     - 1,732.4
-     - 44.2
-     - 17.2
+     - 1,644.4
+     - 1,746.2
+     - 53.2
+     - 15.6
    * - register port outputs
      - 33
      - 2.0 ns
-     - 1,607.5
-     - 1,745.9
-     - 93.4
-     - 45.7
+     - 1,638.5
+     - 1,753.7
+     - 101.6
+     - 49.1
 
-The tightest port is ``m_axis_tready`` at SS, with 22.2 ps left on its path to the
-clock gate enables of the output packer's entries. The stop must therefore keep its
+The tightest port is ``m_axis_tready`` at SS, with 27.5 ps left on its path to the
+output packer's entries. The stop must therefore keep its
 path to that pin within the 380 ps budget.
 
 Power
@@ -251,8 +260,8 @@ Supply pins and grid
 
 ``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each has ten
 vertical pins 1.6 um wide at a pitch of 21.6 um, over the core's height from y =
-2.151 to 102.339 um. The first pair lies at x = 6.36 um (``VSS``) and 9.56 um
-(``VDD``). The LEF abstract blocks M9, as every other layer, over the extent of the
+2.151 to 102.339 um. In the LEF abstract of run eco-4 the first pair lies at x =
+6.36 um (``VSS``) and 9.56 um (``VDD``). The LEF abstract blocks M9, as every other layer, over the extent of the
 block's shapes, so the chip's grid meets the block only on these pins.
 
 .. list-table::
@@ -281,42 +290,45 @@ IR drop
 The block's share of the static IR drop is 3% of the supply on each rail, from its
 M9 pins to the farthest cell, judged at the typical corner (0.7 V), that is 21 mV.
 The chip's own grid drop up to those pins adds to it, so the chip must hold its
-share of the total below the chip's limit less these 3%. In the sign-off run on
-eco-3, with ideal supplies on the ten M9 pins of each net and the power below, the
-drop was 2.44% (17.1 mV) on ``VDD`` at grid plane 4 and 2.37% (16.6 mV) on ``VSS``
-at grid plane 1.
+share of the total below the chip's limit less these 3%. In sign-off run signoff-4
+on eco-4, with ideal supplies on the ten M9 pins of each net and the power below, the
+drop was 2.49% (17.4 mV) on ``VDD`` at grid plane 4 and 2.46% (17.2 mV) on ``VSS``
+at grid plane 1. Both figures are estimates, because they rest on the power of the
+SRAM macros.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check of run eco-3 gives 47.8 mW at TT on the testbench's workload
-run, with the activity of the final netlist in simulation and sign-off's parasitics.
+Sign-off's power check of run eco-4 (signoff-4) gives 60.5 mW at TT on the
+testbench's workload run, with the activity of the final netlist in simulation and sign-off's parasitics.
 It is an estimate, because each SRAM macro has only a typical Liberty view. The
 macros count that view's power plus 2 mW per grid plane and 3 mW per table on top (the
-``fakeram7_256x32`` master carries 2 mW for all seven of its instances).
+``fakeram7_256x32`` master carries 2 mW for all seven of its instances). Of the
+total, 33.07 mW is internal, 6.14 mW switching and 1.33 mW leakage power from the
+Liberty views, and the remaining 20.0 mW is that allowance for the macros.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
-   * - Group (run eco-3, TT)
+   * - Group (run eco-4, TT)
      - Power (mW)
    * - clock network
-     - 1.28
+     - 3.13
    * - registers
-     - 0.43
+     - 2.58
    * - combinational logic
-     - 0.67
+     - 9.37
    * - SRAM macros
-     - 45.38
+     - 45.46
    * - total
-     - 47.76
+     - 60.54
 
-The testbench marks a steady-state window of 1.8 us for the power run, but the
-sign-off configuration names no window, so the figure averages over the whole
-workload run (49.1 us). Most of that time passes before the first cell, while the
-tables are loaded through the register port, so the logic's 2.4 mW lies well below
-its power while streaming. Glitch power is not counted.
+The figure averages over the steady-state window that the testbench marks, from
+46,530 to 48,322 ns of the 49.1 us workload run, while the block streams. The
+logic outside the macros takes 15.1 mW of it. The 47.8 mW of run eco-3 averaged over
+the whole run, most of which passes while the tables are loaded, so the two figures
+do not compare. Glitch power is not counted.
 
 Resets
 ------
@@ -395,8 +407,10 @@ Modes and scan
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 4,370 scan flops are
 stitched into the chains below, as ``flow/scan_stitch.tcl`` reports them in
-``build/flow/scan/chains.txt`` and as a trace from each ``scan_out`` back to its
-``scan_in`` found them in the routed database of run eco-3.
+``build/flow/scan/chains.txt`` for the rebuild behind run eco-4. The scan shift
+simulation of eco-4's database measured the same length on every chain. A trace from
+each ``scan_out`` back to its ``scan_in`` found the same chains in the routed
+database of run eco-3.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +437,11 @@ In ``shift`` both clocks run at 100 MHz, and the shift constraints time them in
 phase. Chain 0 passes from its last ``cfg_clk`` flop to its first ``core_clk`` flop
 through a lockup latch (``DLLx1``), clocked like that flop and transparent while
 ``cfg_clk`` is low. It holds the bit through the high half of the cycle, so a
-``core_clk`` that arrives later than ``cfg_clk`` does not lose it. The scan shift
-simulation passed with ``core_clk`` 2.5 ns late (runs/scan.rst). Every scan flop
+``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-4 the
+scan shift simulation passed on all 16 chains with both clocks in phase, and its
+second run, with ``core_clk`` 2.5 ns late, left no result. That case passed on an
+earlier database, as the run record "Scan chains, shift simulation and reset X
+check" gives under "Shift simulation". Every scan flop
 passes its data on its inverted output, and the chains hold only buffers and the
 latch besides, so a chain of odd length (273 flops) returns its input inverted.
 
@@ -485,9 +502,10 @@ first. ``make views-commit VIEWS_RUN=eco-4`` (with the run's name) builds the vi
 runs ``make check-views`` and copies those three files into ``views/``. The first
 two lines of each copy name the run, the source database and the command that built
 it, and nothing that changes between identical builds. The copies now in ``views/``
-are of run eco-3. Sign-off's rebuilt check compares them with a fresh build in
-``build/views/``, the LEF word for word and the Liberty figures within 1% or 0.5 ps.
-That check was not part of the sign-off run on eco-3.
+are of run eco-4, and ``make check-views`` passed all 15 of its items on them.
+Sign-off's rebuilt check compares them with a fresh build in ``build/views/``, the
+LEF word for word and the Liberty figures within 1% or 0.5 ps. That check was part of
+sign-off run signoff-4 and passed on all three files.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
