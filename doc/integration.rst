@@ -129,65 +129,57 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The chip balances its own tree against the block's insertion delay, the arrival of
-the clock at the block's registers after its clock pin. The table gives it for run
-eco-3 with sign-off's SPEF of that run, because the check has not been run on
-eco-4. The table therefore does not describe the tree of the views now committed,
-whose Liberty models carry eco-4's own earliest and latest arrival.
-``checks/clock_tree.tcl`` takes the rising
-edge at every register clock pin, midway between early and late arrival, and the
-table gives the mean, the earliest and the latest. The check drives each clock pin
-through the SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The last column
-is the mean from an ideal edge at the pin, without that driver, which a separate
-OpenROAD session measured on the same files with the SDC less its
-``set_driving_cell`` line. The Liberty models are timed the same way, without the
-driver, and give the tree's earliest and latest arrival as ``min_clock_tree_path``
-and ``max_clock_tree_path`` on each clock pin.
+the clock at the block's registers after its clock pin. ``checks/clock_tree.tcl`` takes
+the rising edge at every register clock pin, midway between early and late arrival, and
+gives the mean, the earliest and the latest. The check drives each clock pin through the
+SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The SS rows are of run eco-4
+with sign-off's SPEF of signoff-4. The check was not run at FF on eco-4, so the FF rows
+are of run eco-3, whose tree had LVT buffers, and do not describe the eco-4 tree. The Liberty models are timed without the driver, and give eco-4's earliest and
+latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 14 14 14 20
+   :widths: 14 10 10 14 14 14 14
 
    * - Clock
      - Corner
+     - Run
      - Registers
      - Mean (ps)
      - Min (ps)
      - Max (ps)
-     - Mean, ideal edge (ps)
    * - ``core_clk``
      - SS
+     - eco-4
      - 4,292
-     - 317.7
-     - 266.6
-     - 353.7
-     - 308.0
+     - 248.9
+     - 224.4
+     - 293.0
+   * - ``cfg_clk``
+     - SS
+     - eco-4
+     - 88
+     - 126.3
+     - 123.5
+     - 131.6
    * - ``core_clk``
      - FF
+     - eco-3
      - 4,292
      - 202.6
      - 167.4
      - 227.2
-     - 198.0
-   * - ``cfg_clk``
-     - SS
-     - 88
-     - 152.3
-     - 148.4
-     - 159.9
-     - 126.1
    * - ``cfg_clk``
      - FF
+     - eco-3
      - 88
      - 89.3
      - 86.5
      - 94.0
-     - 78.9
 
-The mean ``core_clk`` insertion at SS misses the block's own target of 300 ps, which
-the check fails on run eco-3. For the chip it is a latency to balance and no timing
-fault. The check judges its limits at SS only. The FF rows come from the same
-check run on eco-3 with ``CORNER=FF``, which reports the figures and judges only the
-annotation of the parasitics.
+On eco-4 the mean ``core_clk`` insertion at SS meets the block's own target of 300 ps,
+and the stream port registers lie from -23.7 to +25.4 ps of that mean, inside the 30 ps
+that the check allows. The check judges its limits at SS only.
 
 Port timing
 -----------
@@ -438,10 +430,8 @@ phase. Chain 0 passes from its last ``cfg_clk`` flop to its first ``core_clk`` f
 through a lockup latch (``DLLx1``), clocked like that flop and transparent while
 ``cfg_clk`` is low. It holds the bit through the high half of the cycle, so a
 ``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-4 the
-scan shift simulation passed on all 16 chains with both clocks in phase, and its
-second run, with ``core_clk`` 2.5 ns late, left no result. That case passed on an
-earlier database, as the run record "Scan chains, shift simulation and reset X
-check" gives under "Shift simulation". Every scan flop
+scan shift simulation passed on all 16 chains, both with the clocks in phase and
+with ``core_clk`` 2.5 ns late. Every scan flop
 passes its data on its inverted output, and the chains hold only buffers and the
 latch besides, so a chain of odd length (273 flops) returns its input inverted.
 

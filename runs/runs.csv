@@ -26,3 +26,4 @@ signoff-final-4,24fb5e1,2026-12-23,whole sign-off run on the routed database (cl
 eco-4,24fb5e1,2026-12-23,post-route ECO (two rounds),21.4,0.0,35.5 (SS) / 15.0 (FF),,0,22021,,round 1: 5 slew and 28 hold buffers; two DRT-1231 restarts; setup -22.6 ps on m_axis_tready behind three hold buffers; round 2 met setup and hold on its own extraction
 cts-5,uncommitted (see runs/backend_third.rst),2026-12-23,clock tree,14.7,0.0,25.3 (SS) / 11.9 (FF),,,22021,62970,late port registers on 38 copies of their parent buffer (at most 12 each): port registers -22.6 to +24.2 ps of the 264.7 ps mean; skew 67.8 ps; estimated clock slew at TT at most 65 ps
 groute-5,uncommitted (see runs/backend_third.rst),2026-12-23,global route,10.4,0.0,35.0 (SS) / 13.3 (FF),0,,22021,65582,judged only; not routed in detail this session; 7.1% SLVT
+signoff-4,7268c44,2026-12-23,whole sign-off run on eco-4 (recorded; clean-checkout rebuild),25.3,0.0,+15.0 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; clock slew at TT on 75 pins open in signoff/pending
