@@ -8,56 +8,96 @@ several channels share, predicts the empty positions from their neighbors, and s
 filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one flat level,
 `fansipan_vaa`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine SRAM macros.
 
-![Finished layout of run eco-3](doc/images/final_layout.png)
+![Finished layout of run eco-4](doc/images/final_layout.png)
 
-Finished layout of run eco-3, the post-route ECO on run final-2 (back-end scripts of commit
-3504476, ECO scripts of commit 3f5c25e), a 219.834 x 100.170 um core, drawn from its DEF by
-`make layout-image`. Ingress is blue, predictor orange, window red, output packer purple, grid
-writer and reader green, register port brown, macros dark grey, and fill, taps and the flow's
-buffers light grey.
+Finished layout of run eco-4, the post-route ECO of a rebuild from a clean checkout of commit
+24fb5e1, a 219.834 x 100.170 um core, drawn from its DEF by `make layout-image`. Ingress is
+blue, predictor orange, window red, output packer purple, grid writer and reader green,
+register port brown, macros dark grey, and fill, taps and the flow's buffers light grey.
 
-**Status: not signed off.** One whole sign-off run, in both modes (`func`, `shift`) at every
-corner, was made on the database and GDS of run eco-3 and recorded in runs/signoff.csv
-(runs/signoff_eco.rst). It passed 27 checks and left one open: setup at SS misses by 0.48 ps
-on 1 of 9,328 endpoints, a multiplier stage of the predictor, which stands in signoff/pending.
-The run before the ECO, on final-2, had also missed clock slew on one pin and signal slew on 18
-(runs/signoff_second.rst), and the ECO closed both (runs/eco_second.rst).
+**Status: not signed off.** The whole sign-off run on the database and GDS of run eco-4
+(signoff-4, recorded in runs/signoff.csv, views of commit 7268c44) ended
+`SIGNOFF OPEN fansipan_vaa (not signed off): 27 passed; open: clocks`. Setup and hold now
+pass at every corner. Clock slew at TT misses on 75 of 4,371 clock pins (102.7 ps against
+60 ps). The clock tree's late-register step caused it, and commit c66f083 changes that step
+(run cts-5). The new tree was judged at the clock tree and global route only, and has not
+been routed or signed off (runs/backend_third.rst). signoff/pending holds one row:
+
+| key | figure and cause |
+| --- | --- |
+| `fansipan_vaa:clocks:slew/*/TT` | 102.7 ps at TT on 75 clock pins against 60 ps, on three nets loaded by the late-register step (run eco-4) |
+
+Known weaknesses of this state:
+
+- The flow at the head of main (commit c66f083 and later) differs from the flow of eco-4 in
+  the clock tree step, so `make signoff` there rebuilds a tree that has not yet been routed,
+  repaired by the ECO or signed off.
+- The signal slew misses of the routed database (35 window pins at SS, 0.375 ns, behind one
+  placement repair buffer with 87 loads) are closed by the ECO and not at their cause, since
+  placement's repair sets no fanout limit.
+- The first ECO round on eco-4 lost 49 ps of setup on the `m_axis_tready` input, where hold
+  repair had put three buffers, and a second round was needed. The router also stopped twice
+  on DRT-1231 and needed the script's restarts.
+- Sign-off's mutation run still lists survivors 18 and 93. The project's formal checks cover
+  them, and the step that joins the three proven parts for mutant 18 is an argument, not a
+  tool run.
 
 ## Targets and results
 
+Figures are from run eco-4 and its sign-off run signoff-4, on the flow of commit 24fb5e1,
+unless the run column says otherwise.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | -0.48 ps on 1 of 9,328 endpoints (missed) | signoff slack on eco-3 |
-| hold at SS and FF, 8 ps | slack >= 0 | +14.2 ps worst over all corners | signoff slack on eco-3 |
-| clock slew at registers (ASAP7) | at most 60 ps at TT | passes on all 4,371 clock pins | signoff clocks on eco-3 |
-| signal slew | at most 0.32 ns | passes | signoff electrical on eco-3 |
-| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-3 |
-| static IR drop | at most 3% per rail | ir passes (estimate: macro power is Liberty's plus the stated figures) | signoff ir on eco-3 |
-| power on the workload | reported | 47.8 mW (estimate, as above) | signoff power on eco-3 |
-| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | 338 ps mean insertion (missed), port registers up to 39.6 ps before the mean by the flow's estimate (missed); signoff's port-register items pass | cts-2, commit 3504476 |
-| SLVT share | at most 25% of cells | 5.5% | groute-2, commit 3504476 |
-| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, nothing on M8 and M9 | groute-2, droute-2 |
-| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the netlist of commit 140a371 |
-| throughput | 256 cycles per cell | 256 | signoff bench on eco-3 |
-| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0% | floorplan of commit 5a81d4c, signoff goals on eco-3 |
-| size | about 50,000 placed cells | 67,345 after global route, 55,024 synthesized | groute-2, signoff size on final-2 |
-| coverage | 90% of lines and branches | 100.0% lines, 100.0% branches | signoff coverage on eco-3 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants on eco-3 |
+| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +25.3 ps | signoff slack on eco-4 |
+| hold at SS and FF, 8 ps | slack >= 0 | +15.0 ps worst over all corners | signoff slack on eco-4 |
+| clock slew at registers (ASAP7) | at most 60 ps at TT | 102.7 ps, 75 of 4,371 pins over (missed) | signoff clocks on eco-4 |
+| signal slew | at most 0.32 ns | passes | signoff electrical on eco-4 |
+| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-4 |
+| static IR drop | at most 3% per rail | 2.49% on VDD, 2.46% on VSS (estimate: macro power is Liberty's plus the stated figures) | signoff ir on eco-4 |
+| power on the workload | reported | 60.5 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above) | signoff power on eco-4 |
+| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 248.9 ps; stream port registers from -23.7 to +25.4 ps of the mean; skew 68.6 ps | checks/clock_tree.tcl on eco-4 |
+| SLVT share | at most 25% of cells | 7.07% (4,630 of 65,483 cells) | checks/slvt.tcl on eco-4 |
+| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-4, eco-4, signoff routing |
+| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the eco-4 netlist |
+| throughput | 256 cycles per cell | 256 | signoff bench on eco-4 |
+| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-4 |
+| size | about 50,000 placed cells | 48,951 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-4 |
+| coverage | 90% of lines and branches | 100% of 463 lines, 100% of 173 branches | signoff coverage on eco-4 |
+| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 18 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-4 |
 
-The window report (`make window-report`) on the ECO database eco-3 with the sign-off run's SS
-parasitics gives 16,852 window cells (1,536 flops) in a 147.8 x 80.2 um box, from (48.76, 2.16)
-to (196.56, 82.35) um, and +407.5 ps from the window slots to the multiplier registers.
+The project's own checks ran on the same database in the same `make signoff`, and all
+passed: the scan shift simulation on the eco-4 netlist (34 items, 16 chains of 273 or 274
+flops, with both clocks in phase and with core_clk 2.5 ns late), the four-state reset
+simulation in Icarus on the RTL (64 items) and on the eco-4 netlist (65), the predictor loop on
+the synthesized and on the eco-4 netlist, the floorplan and scan check (25 passed, 1 skipped
+because the starting utilization is judged on the floorplan database), the SLVT share, the
+utilization and unit regions (7 passed, 3 skipped because the flow dissolves the unit groups
+before legalization), and the clock tree check above.
+
+The window report (`make window-report`) on eco-4 with the sign-off run's SS parasitics gives
+16,746 window cells (1,536 flops) in a 108.5 x 87.8 um box, from (33.64, 2.70) to
+(142.13, 90.45) um, and +420.8 ps from a window read to the multiplier registers at SS.
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
 
+## Release 1.0
+
+Release 1.0 is not granted. Its run from a clean checkout with an empty build folder rebuilt
+every stage to the ECO's GDS (commit 24fb5e1, then 7268c44 for the views), ran `make signoff`
+and then `signoff run signoff/fansipan_vaa.toml --release`, which ended
+`SIGNOFF FAIL fansipan_vaa (not signed off): 28 passed; failed: clocks`, because the release
+bars allow no open item. Its figures equal those of the table above (runs/release_1_0.rst).
+
 ## Hand-off views
 
 `make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
-the ECO database into build/views/, and `make check-views` compares them. Built from run eco-3,
-the check passed its 15 items. eco-3 is not signed off (one setup endpoint misses by 0.48 ps),
-so these views are the best to date rather than signed-off ones. The integration notes
-describe them.
+the ECO database into build/views/, and `make check-views` compares them. The abstract and the
+two models in views/ are of run eco-4 (`make views VIEWS_RUN=eco-4`), where the check passed
+its 15 items and sign-off's rebuilt check found them equal to a fresh build. eco-4 is not
+signed off, so these are the best views to date rather than signed-off ones. The integration
+notes describe them.
 
 ## RTL freeze
 
@@ -113,6 +153,10 @@ and the floorplan and scan check.
 | `make views`, `make check-views` | writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) into build/views/ from the ECO database, and checks that they agree |
 | `make eco` | the post-route ECO on the routed database and sign-off's parasitics, to its own GDS |
 | `make signoff` | rebuilds everything to the ECO's GDS, runs `signoff` on it and then the project's own checks; `SIGNOFF_STAGE=final` judges the routed database before the ECO, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make check-clock-tree`, `make window-report` | the clock insertion and port-register check and the window report, on the ECO database and sign-off's SS parasitics |
+| `make scan-shift`, `make reset-x`, `make reset-x-netlist` | the scan shift simulation through all 16 chains and the four-state reset simulation on the RTL and on the final netlist |
+| `make mutant-equivalence` | the formal checks of surviving mutants 18 and 93 (`MUTANT_EQUIVALENCE_MUTANTS=control` runs observable controls, which must fail) |
+| `make views-commit VIEWS_RUN=NAME` | checks the views and copies the abstract and the two Liberty models into views/ |
 | `make layout-image` | draws a stage's DEF into build/flow/STAGE/fansipan_vaa.png (`IMAGE_STAGE=final`) |
 
 Each stage reruns only when the content of one of its inputs changes.
