@@ -284,3 +284,5 @@ come from the flow of commit 24fb5e1, before this change. The signal slew misses
 were closed by the ECO, not at their cause (a BUFx10 repair buffer from placement that
 drives 87 window loads). Placement's repair sets no fanout limit, because neither Liberty nor
 the SDC gives one, and that is left for a later run.
+
+The detailed route, ECO and sign-off of the cts-5 tree followed in runs/backend_fourth.rst.

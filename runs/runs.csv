@@ -5,13 +5,13 @@ place-3,140a371,2026-12-22,detailed placement,18.0,0.0,,,,22021,59883,repair_tim
 cts-1,188ded7,2026-12-22,clock tree,5.1,0.0,15.2 (SS),,,22021,64616,propagated clocks; insertion 323 ps mean at SS; skew 60.6 ps; hold repaired at SS and FF
 groute-1,188ded7,2026-12-22,global route,2.7,0.0,11.0 (SS) / 7.2 (FF),0,,22021,64781,layer adjustments M2 0.50 to M7 0.15; no overflow
 droute-1,188ded7,2026-12-22,detailed route,,,,0,0,22021,64781,six router iterations (22202 to 0 violations); 77 minutes at 8 threads
-final-1,188ded7,2026-12-22,GDS and partial sign-off,-0.5,-0.5,-5.3 (SS) / -5.4 (FF),0,0,22021,64781,extracted parasitics; slack, clocks and electrical fail; drc and lvs pass
+final-1,188ded7,2026-12-22,GDS and partial sign-off,-0.5,-0.5,-5.3 (SS) / -5.4 (FF),0,0,22021,64781,"extracted parasitics; slack, clocks and electrical fail; drc and lvs pass"
 eco-1,c88080e,2026-12-22,ECO detailed route (stopped),5.2 (estimate),,15.0 (FF estimate),,630 at stop,22021,,stopped in detailed route on DRT-1231 (pin without access point); no database written
 cts-2,3504476,2026-12-22,clock tree,5.0,0.0,19.2 (SS) / 11.6 (FF),,,22021,64426,rebuild from an empty build folder; 78 tree buffers moved onto their loads (predictor/head_clock leaves 56 to 97 um); insertion 338 ps mean at SS; port registers up to 39.6 ps before the mean
 groute-2,3504476,2026-12-22,global route,4.4,0.0,30.6 (SS) / 17.6 (FF),0,,22021,67345,hold margin 20 ps and repair_design slew margin 10%; no overflow
 droute-2,3504476,2026-12-22,detailed route,,,,0,0,22021,67345,seven router iterations (22314 to 0 violations); 75 minutes at 8 threads
 final-2,3504476,2026-12-22,fill and GDS,-3.5,-5.5,11.6 (SS) / -9.9 (FF),0,0,22021,67345,flow's own extraction (OpenRCX); 94.7% utilization with fill
-signoff-2,3504476,2026-12-22,whole sign-off run (recorded),-3.47,-5.5,+5.7 (worst corner),0,0,22021,67345,SIGNOFF OPEN: 25 passed; setup, clock slew on 1 pin and signal slew on 18 pins at FF open in signoff/pending
+signoff-2,3504476,2026-12-22,whole sign-off run (recorded),-3.47,-5.5,+5.7 (worst corner),0,0,22021,67345,"SIGNOFF OPEN: 25 passed; setup, clock slew on 1 pin and signal slew on 18 pins at FF open in signoff/pending"
 eco-2,3504476,2026-12-22,ECO detailed route (stopped),5.0 (estimate),,15.0 (estimate),,476 at stop,22021,,stopped in its second router pass on DRT-1231 (ingress/beat_data[16]/D); the caught Tcl error names no pin; no database written
 eco-3,3f5c25e,2026-12-22,ECO route and GDS,5.0 (estimate),,15.0 (estimate),,0,22021,,port-register clock step (72 registers) and 105 repair cells; route attempt 1 stopped on the same pin; attempt 2 with that flop's nets unrouted ended at 0 violations in 45 minutes
 signoff-3,3f5c25e,2026-12-22,whole sign-off run on eco-3 (recorded),-0.48,-0.48,+14.2 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; setup on 1 endpoint open in signoff/pending
@@ -27,3 +27,14 @@ eco-4,24fb5e1,2026-12-23,post-route ECO (two rounds),21.4,0.0,35.5 (SS) / 15.0 (
 cts-5,uncommitted (see runs/backend_third.rst),2026-12-23,clock tree,14.7,0.0,25.3 (SS) / 11.9 (FF),,,22021,62970,late port registers on 38 copies of their parent buffer (at most 12 each): port registers -22.6 to +24.2 ps of the 264.7 ps mean; skew 67.8 ps; estimated clock slew at TT at most 65 ps
 groute-5,uncommitted (see runs/backend_third.rst),2026-12-23,global route,10.4,0.0,35.0 (SS) / 13.3 (FF),0,,22021,65582,judged only; not routed in detail this session; 7.1% SLVT
 signoff-4,7268c44,2026-12-23,whole sign-off run on eco-4 (recorded; clean-checkout rebuild),25.3,0.0,+15.0 (worst corner),0,0,22021,,SIGNOFF OPEN: 27 passed; clock slew at TT on 75 pins open in signoff/pending
+droute-5,75a8de7,2026-12-23,detailed route (groute-5 continued),,,,0,0,22021,65582,eight router iterations to 0 violations; 85 minutes at 8 threads beside another build
+final-5,75a8de7,2026-12-23,fill and GDS,18.8,0.0,0.6 (SS) / 1.8 (FF),0,0,22021,,flow's own extraction (OpenRCX) in a two-corner session
+eco-5,75a8de7,2026-12-23,post-route ECO (one round),19.2,0.0,31.5 (SS) / 4.8 (FF),,0,22021,,3 slew and 27 hold buffers; two DRT-1231 restarts; signed off as signoff-5 (SIGNOFF PASS; clock slew at TT 51.7 ps) in a clone only; own clock check: port registers +32.8 ps against 30
+place-6,75a8de7,2026-12-23,detailed placement (clean checkout),,,,,,22021,,rebuild from an empty build folder; DPL-0020 mirrored 21309 instances where the source of cts-5 mirrored 21310
+groute-6,75a8de7,2026-12-23,global route,10.4,0.0,35.0 (SS) / 13.3 (FF),0,,22021,65582,clock tree and global route figures equal to cts-5 and groute-5
+droute-6,75a8de7,2026-12-23,detailed route,,,,0,0,22021,65582,eight router iterations to 0 violations; 80 minutes at 8 threads beside another build
+final-6,75a8de7,2026-12-23,fill and GDS,15.5,0.0,0.9 (SS) / 2.5 (FF),0,0,22021,,flow's own extraction (OpenRCX) in a two-corner session
+eco-6,75a8de7,2026-12-23,post-route ECO (one round),16.0,0.0,30.3 (SS) / 5.5 (FF),,0,22021,,2 slew and 26 hold buffers; three DRT-1231 restarts; views committed in d550d80
+signoff-6,d550d80,2026-12-23,whole sign-off run on eco-6 (recorded),16.0,0.0,+9.7 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 52.9 ps; own checks pass except port registers +32.2 ps against 30 (signoff/pending)
+signoff-5,e02ea7e (clone only),2026-12-23,whole sign-off run on eco-5 with its own views (not on main),19.2,0.0,+9.0 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 51.7 ps; own clock check: port registers +32.8 ps against 30
+release-1.0,40bfae6,2026-12-23,signoff --release on eco-6 from a clean checkout,16.0,0.0,+9.7 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; record 18 of 18; own port-register item open in signoff/pending
