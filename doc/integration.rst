@@ -180,7 +180,7 @@ On eco-6 the mean ``core_clk`` insertion at SS meets the block's own target of 3
 The stream port registers lie from -22.4 to +32.2 ps of that mean, and so miss the 30 ps
 that the specification allows: the ten registers over it (+31.6 to +32.2 ps) are the
 output packer's ungated trunk registers ``entry_valid[0..5]``, ``free_beats[0..2]`` and
-``beat_credit``, which drive ``m_axis_tvalid`` and read ``m_axis_tready``. The item is
+``beat_credit``, on two leaves of the trunk register tree. The item is
 pending (runs/backend_fourth.rst). Sign-off's own port-skew item, against 50 ps, passes
 with 32.2 ps. At FF the port registers lie from -15.0 to +21.9 ps of the mean. The check
 judges its limits at SS only.

@@ -42,8 +42,9 @@ Known weaknesses of this state:
   at their cause, since placement's repair sets no fanout limit.
 - The ECO router stopped on DRT-1231 three times on eco-6 and routed on the fourth attempt;
   each restart costs 15 to 45 minutes.
-- Hold at FF has 9.7 ps left (s_axis_tdata[50] into ingress); the clock-tree notes for the
-  chip's top say that flat timing there can read 4 to 6 ps worse.
+- Hold at FF has 9.7 ps left (s_axis_tdata[50] into ingress). `signoff help closing` notes
+  that flat timing at a chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the
+  block alone.
 - Sign-off's mutation run still lists survivors 18 and 93. The project's formal checks cover
   them, and the step that joins the three proven parts for mutant 18 is an argument, not a
   tool run.
