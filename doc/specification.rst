@@ -719,8 +719,12 @@ stage for a few hundred cells of the SLVT allowance. The stream port registers a
 mostly ungated and so arrive ahead of the mean, which the gated window and predictor
 registers pull up. After the tree is built, the port registers of each leaf net that
 arrive more than 20 ps early get a tree buffer of their own, about 20 ps later,
-before timing repair. ``checks/clock_tree.tcl`` measures both figures on the
-final database with sign-off's extracted parasitics.
+before timing repair. Port registers more than 16 ps late move one buffer up the
+tree, onto a copy of the buffer above their leaf buffer that takes at most twelve
+nearby registers. Each copy loads the net above, so the step is repeated on the new
+estimate, up to three passes, for the registers still on the tree's own leaves; a
+register on a copy is not moved again. ``checks/clock_tree.tcl`` measures both
+figures on the final database with sign-off's extracted parasitics.
 
 Budgets
 -------
@@ -796,7 +800,33 @@ two full runs give data.
      - 10 ps
 
 The placement stage keeps 10 ps, since the clock tree stage repairs again with
-propagated clocks. The ECO also times its result on its own extraction after the
+propagated clocks.
+
+The clock tree stage places the port registers against the 30 ps skew budget from
+its own estimate (placement parasitics, clock wires on M5), and the arrivals move
+again once the tree is routed and extracted. The limits of its early and late steps
+are the budget less the largest move measured per register from that estimate to
+sign-off's extraction (``runs/port_register_offsets.tcl`` and
+``runs/port_register_drift.py`` on the clock tree and ECO databases of eco-5 and
+eco-6), less about 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Port registers
+     - Measured move, estimate to extraction
+     - Limit at the clock tree stage
+   * - on the tree's own leaves and delay buffers, late side
+     - -2.4 to +8.1 ps (eco-6), -1.2 to +8.6 ps (eco-5); the largest on two leaves of
+       the ungated trunk-register tree
+     - +16 ps
+   * - on copies of the late step
+     - -5.0 to +0.8 ps (eco-6), -4.4 to +1.5 ps (eco-5)
+     - +23.5 ps (reported, not moved again)
+   * - early side, all
+     - at most 5.0 ps toward the early side
+     - -20 ps The ECO also times its result on its own extraction after the
 route, one corner a session, and starts another round from it while setup or hold
 misses (at most three rounds).
 

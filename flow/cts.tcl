@@ -13,8 +13,15 @@ set trunk_buffer BUFx16f_ASAP7_75t_$clock_vt
 set clock_gate ICGx4_ASAP7_75t_$clock_vt
 set tree_buffers [list BUFx12_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt]
 set port_clock_buffer BUFx12_ASAP7_75t_$clock_vt
+# Port register limits, derived in the specification's budgets (Repair
+# margins): the 30 ps budget less the largest move from this stage's estimate
+# to the routed extraction, and about 5 ps. Measured on eco-5 and eco-6, the
+# registers on the tree's own leaves and delay buffers moved -2.4 to +8.6 ps,
+# and those on the copies of the late step -5.0 to +1.5 ps.
 set early_limit -20.0
-set late_limit 20.0
+set late_limit 16.0
+set copy_late_limit 23.5
+set late_passes 3
 
 # Repair margins, derived in the specification's budgets
 set setup_margin 15
@@ -309,7 +316,8 @@ proc mean {values} {
 # that mean up, so the ungated stream port registers arrive early (39.6 ps in
 # run cts-2, against the specification's 30 ps). The early port registers of
 # each leaf net get a tree buffer of their own, which delays them by about
-# 20 ps. The limit leaves 10 ps for the shift seen from here to extraction.
+# 20 ps. The limit is derived with the late limits above: -30 ps, plus the
+# largest measured move toward the early side (5.0 ps) and about 5 ps.
 proc port_register_offsets {corner} {
     sta::worst_slack_cmd max
     set values [latencies [all_registers -clock_pins -clock core_clk] $corner]
@@ -318,7 +326,8 @@ proc port_register_offsets {corner} {
         [get_fanout -from [get_ports -filter "direction == input" {s_axis_* m_axis_*}] -endpoints_only -only_cells] \
         [get_fanin -to [get_ports -filter "direction == output" {s_axis_* m_axis_*}] -startpoints_only -only_cells]]
     set offsets {}
-    foreach cell $cells {
+    # A register on both an input and an output path is listed once.
+    foreach cell [lsort -unique $cells] {
         if {![string match SDFH* [get_property $cell ref_name]]} continue
         set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
         lappend offsets [list $pin [expr {[clock_latency $pin $corner] - $average}]]
@@ -371,62 +380,123 @@ dict for {net_name pins} $early {
 # them on that buffer's own net instead (run cts-4) gave one packer net 70
 # loads and a trunk net a register 60 um away, and 75 clock pins reached
 # 102 ps of slew at TT against 60 ps after routing. Each copy therefore takes
-# at most late_group_size registers of one parent, in order of x, and sits at
-# their centroid.
+# at most late_group_size registers of one parent, in order of x, whose
+# bounding box stays within late_group_span um of half-perimeter, and sits at
+# their centroid. The widest group of run cts-5 spanned 34 um and routed
+# within the slew limit; in run cts-7b, without the span, one group joined
+# nine packer registers at the south edge with three ingress registers 55 um
+# north of them.
 set late_group_size 12
-estimate_parasitics -placement
-set late [dict create]
-foreach entry [port_register_offsets ss] {
-    lassign $entry pin offset
-    if {$offset <= $late_limit} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf_driver ""
-    foreach candidate [[$iterm getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set leaf_driver [$candidate getInst]
-        }
-    }
-    if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
-    set parent ""
-    foreach candidate [[[$leaf_driver findITerm A] getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set parent [$candidate getInst]
-        }
-    }
-    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
-    set box [[$iterm getInst] getBBox]
-    dict lappend late [$parent getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-}
+set late_group_span 40
 set late_moves 0
 set late_index 0
-dict for {parent_name registers} $late {
-    set parent [$block findInst $parent_name]
-    set feed [[$parent findITerm A] getNet]
-    set registers [lsort -integer -index 0 $registers]
-    for {set first 0} {$first < [llength $registers]} {incr first $late_group_size} {
-        set group [lrange $registers $first [expr {$first + $late_group_size - 1}]]
-        set copy [odb::dbInst_create $block [$parent getMaster] port_clock_early_$late_index]
-        set early_net [odb::dbNet_create $block port_clock_early_net_$late_index]
-        $early_net setSigType CLOCK
-        set x 0
-        set y 0
-        foreach register $group {
-            lassign $register register_x register_y iterm
-            $iterm disconnect
-            $iterm connect $early_net
-            incr x $register_x
-            incr y $register_y
+# Each copy loads the net that feeds its parent, so the parent's other loads,
+# whole leaves among them, arrive later than before. In run cts-5 that took
+# ten ungated packer registers on two trunk-register leaves to +24.2 ps, and
+# routing then to +32.2 ps. The step is therefore repeated on the new
+# estimate, at most late_passes times, for the registers still on the tree's
+# own leaves. A register on a copy is not moved again: a second move loaded
+# the upper nets so much that others reached +46 ps (run cts-7a).
+for {set pass 1} {$pass <= $late_passes} {incr pass} {
+    estimate_parasitics -placement
+    set late [dict create]
+    set unmovable {}
+    foreach entry [port_register_offsets ss] {
+        lassign $entry pin offset
+        if {$offset <= $late_limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[string match port_clock_early_net_* [[$iterm getNet] getName]]} continue
+        lappend unmovable [format "%s %+.1f" [get_full_name $pin] $offset]
+        set leaf_driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set leaf_driver [$candidate getInst]
+            }
         }
-        [$copy findITerm A] connect $feed
-        [$copy findITerm Y] connect $early_net
-        $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr late_moves [llength $group]
-        incr late_index
+        if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} continue
+        set parent ""
+        foreach candidate [[[$leaf_driver findITerm A] getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set parent [$candidate getInst]
+            }
+        }
+        if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} continue
+        set unmovable [lrange $unmovable 0 end-1]
+        set box [[$iterm getInst] getBBox]
+        dict lappend late [$parent getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
     }
+    foreach register $unmovable {
+        puts "cts: late pass $pass: $register ps, but not behind two tree buffers, left in place"
+    }
+    if {[dict size $late] == 0} break
+    set pass_moves 0
+    set pass_first $late_index
+    dict for {parent_name registers} $late {
+        set parent [$block findInst $parent_name]
+        set feed [[$parent findITerm A] getNet]
+        set groups {}
+        foreach register [lsort -integer -index 0 $registers] {
+            lassign $register register_x register_y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                set group [lindex $groups $index]
+                if {[llength $group] >= $late_group_size} continue
+                set xs [concat [lmap member $group {lindex $member 0}] $register_x]
+                set ys [concat [lmap member $group {lindex $member 1}] $register_y]
+                set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+                if {$span <= $late_group_span * $dbu} {
+                    lset groups $index [concat $group [list $register]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $register]
+            }
+        }
+        foreach group $groups {
+            set copy [odb::dbInst_create $block [$parent getMaster] port_clock_early_$late_index]
+            set early_net [odb::dbNet_create $block port_clock_early_net_$late_index]
+            $early_net setSigType CLOCK
+            set x 0
+            set y 0
+            foreach register $group {
+                lassign $register register_x register_y iterm
+                $iterm disconnect
+                $iterm connect $early_net
+                incr x $register_x
+                incr y $register_y
+            }
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $early_net
+            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+            incr pass_moves [llength $group]
+            incr late_index
+        }
+    }
+    incr late_moves $pass_moves
+    puts "cts: late pass $pass moved $pass_moves port registers onto [expr {$late_index - $pass_first}] copies"
 }
 puts "cts: $late_moves late port registers moved one buffer up their tree, onto $late_index copies of its buffers"
+estimate_parasitics -placement
+set copy_latest -1000.0
+set leaf_latest -1000.0
+foreach entry [port_register_offsets ss] {
+    lassign $entry pin offset
+    if {[string match port_clock_early_net_* [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
+        set copy_latest [expr {max($copy_latest, $offset)}]
+    } else {
+        set leaf_latest [expr {max($leaf_latest, $offset)}]
+    }
+}
+puts [format "cts: latest port registers %+.1f ps on the tree's leaves (limit %+.1f), %+.1f ps on copies (limit %+.1f)" \
+    $leaf_latest $late_limit $copy_latest $copy_late_limit]
+if {$leaf_latest > $late_limit || $copy_latest > $copy_late_limit} {
+    puts "cts: warning: late port registers above their limit after $late_passes passes"
+}
 detailed_placement
 estimate_parasitics -placement
 port_register_offsets ss
