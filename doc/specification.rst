@@ -826,7 +826,12 @@ eco-6), less about 5 ps.
      - +23.5 ps (reported, not moved again)
    * - early side, all
      - at most 5.0 ps toward the early side
-     - -20 ps The ECO also times its result on its own extraction after the
+     - -20 ps
+
+eco-7, the first back end with these limits, moved the registers on copies that hang on the
+trunk-register root net by -10.8 to +12.4 ps, against at most +1.5 ps on copies elsewhere
+(runs/backend_fifth.rst). Its port registers stayed within -22.6 to +20.1 ps, but the
+limits have not yet been derived again with those moves. The ECO also times its result on its own extraction after the
 route, one corner a session, and starts another round from it while setup or hold
 misses (at most three rounds).
 

@@ -149,7 +149,7 @@ the budget (+25.4 ps) with the older step that loaded the parent nets, at the co
 clock slew miss. The item stands in signoff/pending under the project's key
 ``port_register_skew``. The next attempt is to judge the late step against the measured
 change from clock tree to routed database, as the setup margins are in the specification
-(Budgets, Repair margins); it needs a new back end and was not run.
+(Budgets, Repair margins); it followed in runs/backend_fifth.rst (eco-7).
 
 With CORNER=FF (not judged), the same check gave a core_clk mean of 173.1 ps (153.2 to
 211.6 ps), port registers -15.0 to +21.9 ps, and cfg_clk 81.5 ps (79.4 to 84.7 ps).

@@ -38,3 +38,11 @@ eco-6,75a8de7,2026-12-23,post-route ECO (one round),16.0,0.0,30.3 (SS) / 5.5 (FF
 signoff-6,d550d80,2026-12-23,whole sign-off run on eco-6 (recorded),16.0,0.0,+9.7 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 52.9 ps; own checks pass except port registers +32.2 ps against 30 (signoff/pending)
 signoff-5,e02ea7e (clone only),2026-12-23,whole sign-off run on eco-5 with its own views (not on main),19.2,0.0,+9.0 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 51.7 ps; own clock check: port registers +32.8 ps against 30
 release-1.0,40bfae6,2026-12-23,signoff --release on eco-6 from a clean checkout,16.0,0.0,+9.7 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; record 18 of 18; own port-register item open in signoff/pending
+cts-7a,uncommitted (see runs/backend_fifth.rst),2026-12-23,clock tree (trial),,,,,,22021,,late limit +16 ps with three passes that also moved registers already on copies: the second pass moved 220 registers and others reached +46.0 ps; 105 registers left above the limit after the third; judged on the late step alone (its script was replaced while its repair ran and it ended in a Tcl error)
+cts-7b,uncommitted (see runs/backend_fifth.rst),2026-12-23,clock tree,14.7,0.0,25.3 (SS) / 11.9 (FF),,,22021,,registers on copies not moved again: passes moved 285/13/2 registers onto 34/2/1 copies; latest port registers +0.2 ps on leaves and +19.7 ps on copies; one copy joined nine packer and three ingress registers 55 um apart
+cts-7,1604f39,2026-12-23,clock tree,14.7,0.0,25.3 (SS) / 11.9 (FF),,,22021,63004,copy groups within 40 um half-perimeter: passes moved 285/13/2 registers onto 34/2/1 copies; port registers -22.9 to +20.0 ps of the 265.0 ps mean (leaves +0.2; copies +19.7 before repair); skew 90.0 ps; estimated clock slew at TT at most 65 ps as cts-5
+groute-7,1604f39,2026-12-23,global route,4.5,0.0,41.9 (SS) / 17.6 (FF),0,,22021,65732,repair reached +4.5 ps against its 15 ps margin (groute-6 +10.4 ps); worst paths ingress stage5 to stage6 and stage7 to stage8; 7.1% SLVT
+droute-7,1604f39,2026-12-23,detailed route,,,,0,0,22021,65732,eight router iterations to 0 violations; 66 minutes at 8 threads
+final-7,1604f39,2026-12-23,fill and GDS,22.6,0.0,20.0 (SS) / 5.2 (FF),0,0,22021,,flow's own extraction (OpenRCX) in a two-corner session
+eco-7,1604f39,2026-12-23,post-route ECO (one round),23.3,0.0,36.6 (SS) / 9.7 (FF),,0,22021,,2 slew and 17 hold buffers; 19 cells changed; one DRT-1231 restart (attempt 2 routed); 70 minutes; views committed in 3ff9340
+signoff-7,3ff9340,2026-12-23,whole sign-off run on eco-7 (recorded),23.3,0.0,+13.3 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 50.0 ps; port skew 22.5 ps at SS; own checks all pass: stream port registers -22.6 to +20.1 ps of the 253.9 ps mean

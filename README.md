@@ -8,41 +8,38 @@ several channels share, predicts the empty positions from their neighbors, and s
 filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one flat level,
 `fansipan_vaa`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine SRAM macros.
 
-![Finished layout of run eco-6](doc/images/final_layout.png)
+![Finished layout of run eco-7](doc/images/final_layout.png)
 
-Finished layout of run eco-6, the post-route ECO of a rebuild of commit 75a8de7 from a clean
-checkout with an empty build folder, a 219.834 x 100.170 um core, drawn from its DEF by
-`make layout-image`. Ingress is blue, predictor orange, window red, output packer purple,
-grid writer and reader green, register port brown, macros dark grey, and fill, taps and the
-flow's buffers light grey.
+Finished layout of run eco-7, the post-route ECO of commit 1604f39 (clock tree stage on, from
+the placement of the clean rebuild eco-6, whose stage inputs matched by content), a
+219.834 x 100.170 um core, drawn from its DEF by `make layout-image`. Ingress is blue,
+predictor orange, window red, output packer purple, grid writer and reader green, register
+port brown, macros dark grey, and fill, taps and the flow's buffers light grey.
 
-**Status: `signoff` passes; one of the specification's own clock budgets is missed.** The
-whole sign-off run on the database and GDS of run eco-6 (signoff-6, on commit d550d80,
-recorded in runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`. Setup, hold, clock and signal slew, DRC, LVS, IR
-drop, power, throughput, coverage and mutants pass at every corner in both modes. The
-project's own checks pass on the same database except one item of the clock tree check:
-the stream port registers arrive up to +32.2 ps from the mean core_clk arrival at SS,
-against the specification's 30 ps (Clock structure; Budgets). Because of that miss the block is
-not yet fully signed off against its specification. signoff/pending holds one row, under
-the project's own key:
-
-| key | figure and cause |
-| --- | --- |
-| `port_register_skew` | +32.2 ps at SS against 30 ps (checks/clock_tree.tcl on eco-6): ten ungated trunk registers of the output packer on two trunk-tree leaves, estimated within the clock tree stage's 20 ps late threshold and about 8 ps later once routed; sign-off's own port-skew item passes (32.2 ps against 50 ps) |
+**Status: signed off.** The whole sign-off run on the database and GDS of run eco-7
+(signoff-7, on commit 3ff9340, recorded in runs/signoff.csv) ended `SIGNOFF PASS
+fansipan_vaa: 29 passed; not applicable: frozen, antenna, levels, faults, record`. Setup,
+hold, clock and signal slew, DRC, LVS, IR drop, power, throughput, coverage and mutants pass
+at every corner in both modes, and the project's own checks all pass on the same database,
+the clock budgets of the specification (Clock structure; Budgets) among them: the stream
+port registers arrive from -22.6 to +20.1 ps of the mean core_clk arrival at SS, against
+30 ps. signoff/pending is empty.
 
 Known weaknesses of this state:
 
-- The port-register miss above: the clock tree stage judges late port registers on its own
-  estimate, which read 8 ps early on these leaves (runs/backend_fourth.rst).
-- Placement is not bit-repeatable: two builds of the same stage inputs at 8 threads mirrored
-  21,309 and 21,310 instances, and the routed figures of the two builds (eco-5, eco-6) then
-  differ by a few picoseconds.
-- Signal slew misses of the routed database (2 pins on final-6) are closed by the ECO and not
+- The clock tree stage's port-register limits rest on the moves measured on eco-5 and eco-6.
+  On eco-7 the registers on copies behind the trunk-register root net moved up to 12.4 ps
+  from the stage's estimate to extraction, against the 1.5 ps that the limit for copies
+  assumes; the budget held because those registers were estimated early, and the limits were
+  not derived again (runs/backend_fifth.rst).
+- eco-7 reused the placement of eco-6 instead of rebuilding it, and placement is not
+  bit-repeatable: two builds of the same stage inputs at 8 threads mirrored 21,309 and 21,310
+  instances, so a rebuild from an empty build folder can differ by a few picoseconds.
+- Signal slew misses of the routed database (2 pins on final-7) are closed by the ECO and not
   at their cause, since placement's repair sets no fanout limit.
-- The ECO router stopped on DRT-1231 three times on eco-6 and routed on the fourth attempt;
-  each restart costs 15 to 45 minutes.
-- Hold at FF has 9.7 ps left (s_axis_tdata[50] into ingress). `signoff help closing` notes
+- The ECO router stopped on DRT-1231 once on eco-7 (three times on eco-6) and routed on the
+  next attempt; each restart costs 10 to 45 minutes.
+- Hold at FF has 13.3 ps left (s_axis_tdata[50] into ingress). `signoff help closing` notes
   that flat timing at a chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the
   block alone.
 - Sign-off's mutation run still lists survivors 18 and 93. The project's formal checks cover
@@ -51,41 +48,40 @@ Known weaknesses of this state:
 
 ## Targets and results
 
-Figures are from run eco-6 and its sign-off run signoff-6, on the flow of commit 75a8de7
-(unchanged since c66f083), unless the run column says otherwise.
+Figures are from run eco-7 and its sign-off run signoff-7, on the flow of commit 1604f39,
+unless the run column says otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +16.0 ps | signoff slack on eco-6 |
-| hold at SS and FF, 8 ps | slack >= 0 | +9.7 ps worst over all corners (FF) | signoff slack on eco-6 |
-| clock slew at registers (ASAP7) | at most 60 ps at TT | 52.9 ps, 0 of 4,371 pins over | signoff clocks on eco-6 |
-| signal slew | at most 0.32 ns | 0.284 ns worst (FF) | signoff electrical on eco-6 |
-| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-6 |
-| static IR drop | at most 3% per rail | 2.49% on VDD, 2.47% on VSS (estimate: macro power is Liberty's plus the stated figures) | signoff ir on eco-6 |
-| power on the workload | reported | 60.6 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above) | signoff power on eco-6 |
-| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 250.1 ps; stream port registers from -22.4 to +32.2 ps of the mean (missed, pending); skew 75.4 ps | checks/clock_tree.tcl on eco-6 |
-| SLVT share | at most 25% of cells | 7.08% (4,648 of 65,610 cells) | checks/slvt_share.tcl on eco-6 |
-| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-6, eco-6, signoff routing |
-| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the eco-6 netlist |
-| throughput | 256 cycles per cell | 256 | signoff bench on eco-6 |
-| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-6 |
-| size | about 50,000 placed cells | 48,951 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-6 |
-| coverage | 90% of lines and branches | 100% of 463 lines, 100% of 173 branches | signoff coverage on eco-6 |
-| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 18 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-6 |
+| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +23.3 ps | signoff slack on eco-7 |
+| hold at SS and FF, 8 ps | slack >= 0 | +13.3 ps worst over all corners (FF) | signoff slack on eco-7 |
+| clock slew at registers (ASAP7) | at most 60 ps at TT | 50.0 ps, 0 of 4,371 pins over | signoff clocks on eco-7 |
+| signal slew | at most 0.32 ns | 0.285 ns worst (FF) | signoff electrical on eco-7 |
+| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-7 |
+| static IR drop | at most 3% per rail | 2.49% on VDD, 2.47% on VSS (estimate: macro power is Liberty's plus the stated figures) | signoff ir on eco-7 |
+| power on the workload | reported | 60.7 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above) | signoff power on eco-7 |
+| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 253.9 ps; stream port registers from -22.6 to +20.1 ps of the mean; skew 82.1 ps | checks/clock_tree.tcl on eco-7 |
+| SLVT share | at most 25% of cells | 7.10% (4,670 of 65,751 cells) | checks/slvt_share.tcl on eco-7 |
+| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-7, eco-7, signoff routing |
+| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the eco-7 netlist |
+| throughput | 256 cycles per cell | 256 | signoff bench on eco-7 |
+| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-7 |
+| size | about 50,000 placed cells | 48,951 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-7 |
+| coverage | 90% of lines and branches | 100% of 463 lines, 100% of 173 branches | signoff coverage on eco-7 |
+| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 18 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-7 |
 
-The project's own checks ran on the same database in the same `make signoff`: the scan
-shift simulation on the eco-6 netlist (34 items passed, 16 chains of 273 or 274 flops, with
+The project's own checks ran on the same database in the same `make -k signoff`: the scan
+shift simulation on the eco-7 netlist (34 items passed, 16 chains of 273 or 274 flops, with
 both clocks in phase and with core_clk 2.5 ns late), the four-state reset simulation in
-Icarus on the RTL (64 passed) and on the eco-6 netlist (65 passed), the predictor loop on the
-synthesized and on the eco-6 netlist (passed), the floorplan and scan check (25 passed, 1
+Icarus on the RTL (64 passed) and on the eco-7 netlist (65 passed), the predictor loop on the
+synthesized and on the eco-7 netlist (passed), the floorplan and scan check (25 passed, 1
 skipped because the starting utilization is judged on the floorplan database), the SLVT
 share (passed), the utilization and unit regions (7 passed, 3 skipped because the flow
-dissolves the unit groups before legalization), and the clock tree check (2 passed, the
-port-register item failed, as above).
+dissolves the unit groups before legalization), and the clock tree check (3 passed).
 
-The window report (`make window-report`) on eco-6 with the sign-off run's SS parasitics gives
-16,744 window cells (1,536 flops) in a 108.5 x 87.8 um box, from (33.64, 2.70) to
-(142.13, 90.45) um, and +417.5 ps from a window read to the multiplier registers at SS.
+The window report (`make window-report`) on eco-7 with the sign-off run's SS parasitics gives
+16,744 window cells (1,536 flops) in a 108.5 x 88.0 um box, from (33.64, 2.70) to
+(142.13, 90.72) um, and +418.0 ps from a window read to the multiplier registers at SS.
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
@@ -96,16 +92,17 @@ Release 1.0 is commit 40bfae6. Its run from a clean checkout with an empty build
 every stage to the ECO's GDS (commit 75a8de7, then d550d80 for the views of eco-6), ran `make
 signoff` and then `signoff run signoff/fansipan_vaa.toml --release`, which ended `SIGNOFF PASS
 fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels, faults`. Its figures equal
-those of the table above (runs/release_1_0.rst). The release carries the open port-register
-item above: the project's own clock tree check failed it in the same `make signoff`, and the
-release bars of `signoff` do not judge the project's own pending rows.
+those of eco-6 and signoff-6 (runs/release_1_0.rst). That release carries an open
+port-register item (+32.2 ps against 30 ps): the project's own clock tree check failed it in
+the same `make signoff`, and the release bars of `signoff` do not judge the project's own
+pending rows. eco-7 closes that item.
 
 ## Hand-off views
 
 `make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
 the ECO database into build/views/, and `make check-views` compares them. The abstract and the
-two models in views/ are of run eco-6 (`make views-commit VIEWS_RUN=eco-6`, commit d550d80),
-where the check passed its 15 items and sign-off's rebuilt check in signoff-6 found them equal
+two models in views/ are of run eco-7 (`make views-commit VIEWS_RUN=eco-7`, commit 3ff9340),
+where the check passed its 15 items and sign-off's rebuilt check in signoff-7 found them equal
 to a fresh build. Each Liberty model is written in an OpenROAD session of its own corner, from
 the SDC less its driving cell. The integration notes describe them.
 
