@@ -46,3 +46,4 @@ droute-7,1604f39,2026-12-23,detailed route,,,,0,0,22021,65732,eight router itera
 final-7,1604f39,2026-12-23,fill and GDS,22.6,0.0,20.0 (SS) / 5.2 (FF),0,0,22021,,flow's own extraction (OpenRCX) in a two-corner session
 eco-7,1604f39,2026-12-23,post-route ECO (one round),23.3,0.0,36.6 (SS) / 9.7 (FF),,0,22021,,2 slew and 17 hold buffers; 19 cells changed; one DRT-1231 restart (attempt 2 routed); 70 minutes; views committed in 3ff9340
 signoff-7,3ff9340,2026-12-23,whole sign-off run on eco-7 (recorded),23.3,0.0,+13.3 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; clock slew at TT 50.0 ps; port skew 22.5 ps at SS; own checks all pass: stream port registers -22.6 to +20.1 ps of the 253.9 ps mean
+release-1.1,917dc53,2026-12-23,signoff --release on eco-7,23.3,0.0,+13.3 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; record 18 of 18; own checks all pass; placement of the eco-6 rebuild reused

@@ -86,6 +86,15 @@ The window report (`make window-report`) on eco-7 with the sign-off run's SS par
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
 
+## Release 1.1
+
+Release 1.1 is commit 917dc53. `signoff run signoff/fansipan_vaa.toml --release` on it ended
+`SIGNOFF PASS fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels, faults`, with
+the record check equal on all 18 figures, on the database of eco-7, where the project's own
+checks all passed in the same `make -k signoff` (runs/release_1_1.rst). Its build reran the
+back end from the clock tree stage on, over the placement of the clean rebuild behind release
+1.0; it was not rebuilt from an empty build folder.
+
 ## Release 1.0
 
 Release 1.0 is commit 40bfae6. Its run from a clean checkout with an empty build folder rebuilt
