@@ -140,3 +140,85 @@ the checks in ``checks/`` run with ``make checks``.
 The reviewers also recomputed the macro area and the outline, the input and output
 cycle counts per cell, the four-cycle loop, the rounding points, the window size,
 the cells per window column and the pin counts on both edges, and found them right.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds ``STATUS.SATURATED`` to the layout of release 1.2 as a functional
+ECO. Its plan was reviewed in the same way by an engineer who had no part in it,
+against the requirements, the released design and the sign-off command's notes on
+its frozen, equiv and rtl checks. Findings E1 to E5 were taken into the plan as
+below. The last column lists the test or run that covers each finding. This table
+does not record their results, which belong in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The first cell after a core reset clips in its rotation on beat 0 and ends
+       with ``s_axis_tlast`` on beat 40, so it is discarded and no grid leaves.
+       A bit set a fixed number of cycles after the clip would already read 1,
+       while the same clip in a first cell of 96 beats must set it. No fixed
+       delay from the clip serves both cells.
+     - high
+     - The ingress gathers the clip flags of a cell and reports them with the
+       cell's last write, and a discarded cell drops them. A clip in the ingress
+       thus sets the bit at the cell's hand-off.
+     - The ``saturated_*`` cases in ``tests/cases``, written by the model and run
+       by ``+test=saturated``: a clip only in a discarded first cell, the same
+       clip in a full first cell, and clips only in plane-3 channels. The
+       ingress unit bench.
+   * - E2
+     - The ECO's repair upsizes a cell of the start database, legalization then
+       moves it, and the placement item of the frozen check fails on a moved
+       cell that its ``except`` list does not name.
+     - high
+     - Every cell of the start database stays locked, resized ones included. A
+       cell is resized only where the new cell fits in place, and a buffer is
+       added otherwise. A cell that has to move is named under ``except`` with
+       its reason.
+     - The frozen check's placement item and its cells_moved figure on the ECO
+       database.
+   * - E3
+     - The scan shift simulation reads the chain report of the stitching stage,
+       which does not list the ECO's new scan flops. A new flop on chain 0 or 1,
+       which already hold 274 flops, also breaks the balance within one flop.
+     - medium
+     - The ECO writes a chain report of its own, and the simulation reads it.
+       New flops go only onto chains of 273 flops.
+     - The scan shift simulation on the ECO database with the ECO's chain report.
+   * - E4
+     - With the ECO writing into the stage folders of the base, the base's hash
+       listing differs from that of release 1.2, and the ECO's result overwrites
+       the start database of the frozen check.
+     - medium
+     - The ECO writes into stage folders of its own. The base's listing, views
+       included, is compared with that of release 1.2.
+     - The base's stage hashes of a clean build (``runs/stage_hashes.sh``)
+       against runs/release_1_2_hashes.txt.
+   * - E5
+     - With the change made in ``rtl/`` and in the released configuration, the
+       equiv and rtl checks fail on the released database, and its rebuild rests
+       on a reverse patch. The requirements keep the frozen RTL and scripts and
+       put a change in a patch in ``eco/`` with a configuration of its own.
+     - high
+     - ``rtl/``, the testbench and ``signoff/fansipan_vaa.toml`` stay as
+       released. ``eco/`` holds the patches, which make applies to copies in the
+       build folder. ``signoff/fansipan_vaa_saturated.toml`` has its own locked
+       limits of the same content, a ``[frozen]`` table, and a netlist
+       (``files.synth``) and design file of its own.
+     - Both configurations signed off from one clean ``make signoff``, with the
+       released one still passing the rebuilt check on its committed views.
+
+The review also raised smaller points, which the plan takes in: the order of the
+release steps (``--record`` and its commit before ``--release``), the IR margin of
+0.02 points, for which power and ir run early and grid changes stay on M8 and M9,
+the load that a copied predictor cone adds on the product registers of the
+four-cycle loop, and the fact that the mutant draw cannot be steered to the new
+logic.

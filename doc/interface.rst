@@ -409,7 +409,12 @@ Registers
      - ``FRAGMENT``, the first cell after a core reset ended early and was
        discarded.
    * - ``STATUS``
-     - 7:4, 31:12
+     - 12
+     - write 1 to clear
+     - 0
+     - ``SATURATED``, a grid that left the block holds a clamped result.
+   * - ``STATUS``
+     - 7:4, 31:13
      - read only
      - 0
      - Read 0.
@@ -427,9 +432,49 @@ Registers
      - Read 0 and not stored. A write value with any of these bits set is above
        64, so it stores 64.
 
-``STATUS`` therefore reads 0x0000_0001 after reset. Bits 8 to 11 are sticky. A write
+``STATUS`` therefore reads 0x0000_0001 after reset. Bits 8 to 12 are sticky. A write
 clears each of them whose ``cfg_wdata`` bit is 1 and leaves the others, and writes
-to the state bits are ignored.
+to the state bits are ignored. Bit 12 came in release 1.3. The layout of release 1.2
+reads it as 0 and ignores a write to it.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` sets when a result that the block clamps to 16 bits lies outside
+-32768 to 32767 after rounding, in its real or imaginary part, and belongs to a grid
+that leaves the block. These results are the rotation and the gain of each channel,
+the sum of the planes at each position and each prediction (specification,
+Arithmetic). A clip in the ingress is reported with the last channel write of its
+cell, so it never sets the bit before the cell's last beat has been accepted. The
+bit is 1 before the first beat of that grid appears on ``m_axis`` for a clip in the
+ingress, and before the beat that carries the position for a clipped plane sum or
+prediction. A read of ``STATUS`` requested after that beat has appeared therefore
+returns 1, unless the bit has been cleared since. The set cycle of each result and
+the latency of a read are derived in the specification (Arithmetic, Saturation
+flag).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A clip only in the first cell after a core reset, which ends early (for
+       example with ``s_axis_tlast`` on beat 40) and is discarded
+     - The bit stays 0. The same clip in a first cell of 96 beats sets it.
+   * - A clip only in channels whose plane is 3
+     - The bit stays 0, since these channels are written nowhere.
+   * - A clipped plane sum at a gap position
+     - Not counted, because the prediction replaces it. The prediction sets the
+       bit if it clips.
+   * - A clipped channel at a gap position
+     - Counted. The ingress does not know the gap list, so its clip counts
+       although the prediction replaces the plane sum.
+   * - A clip in a short or long cell
+     - Counted as in any cell whose grid leaves. The zero samples of a short cell
+       do not clip, and the beats that a long cell drops are not processed.
+   * - A clip in a cell that a core reset cuts
+     - Lost with the cell. The reset clears the bit.
 
 Channel table words
 ~~~~~~~~~~~~~~~~~~~
@@ -627,7 +672,7 @@ Effect of each reset alone
    * - ``CONTROL``, state
      - 0, IDLE
      - unchanged
-   * - ``STATUS`` sticky bits
+   * - ``STATUS`` sticky bits (8 to 12)
      - 0
      - unchanged
    * - ``GAP_COUNT``
@@ -697,8 +742,14 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - An event and a write 1 to clear of the same ``STATUS`` bit in one cycle
+   * - An event and a write 1 to clear of the same ``STATUS`` bit (8 to 12) in
+       one cycle
      - The bit stays set.
+   * - A ``CONTROL`` write of ``ENABLE`` = 0 while a cell with a clip is in
+       progress
+     - The cell completes and its grid leaves, so ``STATUS.SATURATED`` sets. It
+       does so before ``STATUS.IDLE`` reads 1, so a read that shows IDLE also
+       shows the bit unless it was cleared in between.
    * - A staging write and a commit
      - They never meet in one cycle. A commit uses the staging contents written
        before it, whatever index those writes named.

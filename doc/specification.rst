@@ -321,6 +321,98 @@ writes (round_sat(S_re, 9), round_sat(S_im, 9)). Two taps of coefficient 0.5 (25
 on real values 1001 and 1000 give S = 512256, which becomes 1001 (1000.5 rounded
 up). The largest sum, about 4 x 2^26, needs 30 bits up to the rounding.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+``STATUS.SATURATED`` (bit 12) tells software that a grid that left the block holds
+at least one clamped result. It came in release 1.3 as a functional ECO on the
+layout of release 1.2, which reads the bit as 0. The released RTL stays as it is.
+The ECO applies its change as a patch to a copy of the RTL and is signed off under
+a configuration of its own, ``fansipan_vaa_saturated``.
+
+Every saturating result also gives a clip flag, which is 1 when the rounded value
+lies outside -32768 to 32767 before it is clamped, in the real or the imaginary
+part. The flag thus says whether saturate16 changed the value. The results are the
+rotation sums and gain results of the ingress, the plane sums of the reader and the
+tap sums of the predictor, in either lane. For example, (-32768, 0) turned by
+(cos, sin) = (-32768, 0) gives re = 32768 and sets the flag, and so do planes holding
+20000, 20000 and 0. A value of 32767.4 rounds to 32767 and does not.
+
+A flag counts only when its result reaches a grid that leaves the block:
+
+* The ingress carries each channel's flag to the channel's write and gathers the
+  flags of a cell there. It reports them at the cell's last write, in the cycle in
+  which the bank becomes full. The last write of a discarded fragment carries the
+  discard mark, so it reports nothing and clears what the fragment gathered.
+* A channel whose plane is 3 is written nowhere, and its flag is dropped at the
+  write.
+* The predictor drops the flag of a plane sum at a gap position, because the
+  prediction replaces that sum. It decides this from the comparison with the head
+  of the gap queue that also starts the prediction.
+* The ingress does not know the gap list. A clipped channel at a gap position
+  therefore counts, although the prediction replaces its plane sum.
+
+The three reports are combined into one event at the register port, which sets the
+bit in the same way as bits 8 to 11. A core reset clears the bit and the flags that
+the ingress has gathered.
+
+The set cycles follow from the RTL. The ingress is counted from the edge that accepts
+the channel's beat, for lane 0 as in the section on latencies (lane 1 one cycle
+later), and the read side from cycle A of the section on the loop, in which the
+reader's sum register holds position p.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Site
+     - Flag registered
+     - Report registered
+     - Bit registered
+   * - ingress rotation and gain
+     - with the rotation sums in cycle 7 and with the gain results in cycle 9,
+       then gathered into the cell's flag at the write in cycle 10
+     - in the cycle of the cell's last write
+     - one cycle after the cell's last write
+   * - reader plane sum
+     - with the sum in cycle A - 1
+     - in cycle A, unless p is a gap
+     - A + 1
+   * - predictor tap sum
+     - with the prediction in cycle A + 3
+     - in cycle A + 4, straight from the registered flag
+     - A + 4, with the window write
+
+In a cell of 96 beats the last write is that of channel 191, lane 1 of beat 96, in
+cycle 11 after the edge that accepts beat 96, so the bit is registered in cycle 12.
+A long cell is the same, since its dropped beats carry no channels. A short cell
+with ``s_axis_tlast`` on beat k is completed one channel a cycle. Lane 0 of beat k
+(channel 2k - 2) is written in cycle 10 and channel 191 comes 193 - 2k channels
+later, so the last write falls in cycle 203 - 2k and the bit in cycle 204 - 2k. For
+k = 40 that is cycle 124, and for k = 96 the formula gives 12 again. On the read
+side the bit is registered two cycles after a clipped plane sum and one cycle after
+a clipped prediction. In every case the bit is set before the beat that carries the
+result appears on ``m_axis``. That beat appears no earlier than cycle A + 6, 10
+cycles after the read of its even position, and for an ingress clip the reader
+takes the bank only after the cell's last write.
+
+The register port performs an access in one ``core_clk`` cycle, the access cycle,
+and takes ``STATUS`` into its read-hold register at the end of it. A read therefore
+returns the bit as it was registered before the access cycle. For a clip in a full
+cell that is a read whose access cycle is cycle 13 after the accepting edge of beat
+96 or later, and for a clipped plane sum or prediction one whose access cycle is
+A + 2 or A + 5 or later. The access cycle begins at the 3rd ``core_clk`` edge after
+the ``cfg_clk`` edge that samples ``cfg_req`` (two edges through the request
+synchronizer and one that takes the request), or at the 4th when the synchronizer
+resolves late. The core registers its acknowledge two cycles after the access cycle,
+and ``cfg_ack`` rises with the new ``cfg_rdata`` at the 3rd ``cfg_clk`` edge after
+that (two synchronizer edges and the capture edge). For a read whose access cycle
+begins at the edge that registers the bit, the acknowledge follows 3 ``core_clk``
+cycles after that edge and ``cfg_rdata`` shows the bit 8 to 12 ns later, so 11 to
+15 ns after the bit is registered at 1.0 GHz and 250 MHz, and one ``cfg_clk`` cycle
+more when the synchronizer resolves late. A write 1 to clear acts in its access
+cycle, and a report in that cycle leaves the bit set.
+
 Bank hand-off
 -------------
 
@@ -888,6 +980,10 @@ whether it is normal, short, long, cut by a core reset, or the fragment after on
        between normal cells, with their status bits.
    * - ``+test=saturation``
      - Saturation in rotation, gain, plane sum and prediction.
+   * - ``+test=saturated``
+     - ``STATUS.SATURATED`` from the ``saturated_*`` cases, on the ECO's patched
+       copy of the testbench: a clip only in a discarded first cell, the same clip
+       in a first cell of 96 beats, and clips only in plane-3 channels.
    * - ``+test=core_reset``
      - ``core_rst_n`` in mid-cell (the cut cell and its fragment), during each
        phase of a register write and read, and an access in the first cycle after

@@ -19,6 +19,9 @@ GAP_ENTRIES = 64
 TAPS = 4
 DISCARD_PLANE = 3
 
+# Saturating results that set STATUS.SATURATED
+SITES = ("rotation", "gain", "plane_sum", "prediction")
+
 SAMPLE_MIN = -32768
 SAMPLE_MAX = 32767
 COEFFICIENT_MIN = -1024
@@ -220,15 +223,51 @@ def predict_position(values, gaps, position, window_columns=WINDOW_COLUMNS, satu
                        round_sat(total_im, 9, saturations, "prediction"))
 
 
-def predict(sums, gap_table, gap_count, window_columns=WINDOW_COLUMNS, saturations=None):
+def predict(sums, gap_table, gap_count, window_columns=WINDOW_COLUMNS, saturations=None, clipped=None):
+    """Final values of a cell; positions whose prediction saturates are added to clipped."""
     gaps = matched_gaps(gap_table, gap_count)
     values = list(sums)
 
     # Ascending order, so every tap sees the final value of its source
     for position in range(POSITIONS):
         if position in gaps:
-            values[position] = predict_position(values, gaps, position, window_columns, saturations)
+            clips = Counter()
+            values[position] = predict_position(values, gaps, position, window_columns, clips)
+            if saturations is not None:
+                saturations.update(clips)
+            if clips and clipped is not None:
+                clipped.add(position)
     return values
+
+
+# Saturation of a cell
+
+class CellSaturation:
+    """Sites that clipped in one cell: counted ones set STATUS.SATURATED, dropped ones carry their reason.
+
+    first_beat is the earliest output beat of the cell's grid after which a read returns the bit as 1:
+    beat 0 for a clip in the ingress, else the beat that carries the first counted position.
+    """
+
+    def __init__(self):
+        self.counted = set()
+        self.dropped = set()
+        self.first_beat = None
+
+    def clip(self, site, reason=None, position=None):
+        if reason is None:
+            self.counted.add(site)
+            beat = 0 if position is None else position // 2
+            self.first_beat = beat if self.first_beat is None else min(self.first_beat, beat)
+        else:
+            self.dropped.add((site, reason))
+
+    def __repr__(self):
+        return f"CellSaturation(counted={sorted(self.counted)}, dropped={sorted(self.dropped)})"
+
+
+def clipped_sites(clips):
+    return {stage for stage, _ in clips}
 
 
 # Output
@@ -252,6 +291,7 @@ class VaaModel:
         self.window_columns = window_columns
         self.saturations = Counter()
         self.events = Counter()
+        self.cell_saturations = []
         self.banks = [[[0] * POSITIONS for _ in range(PLANES)] for _ in range(BANKS)]
         self.core_reset()
         self.set_gap_count(gap_count)
@@ -263,6 +303,12 @@ class VaaModel:
         self.beat = 0
         self.dropping = False
         self.first_cell = True
+        self.saturated = False
+        self.pending = CellSaturation()
+
+    def clear_saturated(self):
+        """Write 1 to clear of STATUS.SATURATED."""
+        self.saturated = False
 
     def set_gap_count(self, count):
         self.gap_count = min(count & 0x7F, GAP_ENTRIES)
@@ -306,20 +352,45 @@ class VaaModel:
 
     def _write(self, channel, sample, tuser):
         entry = self.channel_table[channel]
-        value = ingress_channel(sample, entry, tuser, self.cossin_table, self.saturations)
+        clips = Counter()
+        value = ingress_channel(sample, entry, tuser, self.cossin_table, clips)
+        self.saturations.update(clips)
+        for site in clipped_sites(clips):
+            self.pending.clip(site, "plane 3" if entry.plane == DISCARD_PLANE else None)
         if entry.plane != DISCARD_PLANE:
             self.banks[self.bank][entry.plane][entry.position] = value
 
     def _end_cell(self, fragment):
         self.beat = 0
         self.first_cell = False
+        cell = self.pending
+        self.pending = CellSaturation()
+        self.cell_saturations.append(cell)
 
-        # A fragment's bank is filled again by the next cell
+        # A fragment's bank is filled again by the next cell, and its clips go with it
         if fragment:
+            for site in cell.counted:
+                cell.clip(site, "fragment")
+            cell.counted.clear()
+            cell.first_beat = None
             return None
 
         planes = self.banks[self.bank]
         self.bank ^= 1
-        sums = [plane_sum([plane[position] for plane in planes], self.saturations)
-                for position in range(POSITIONS)]
-        return predict(sums, self.gap_table, self.gap_count, self.window_columns, self.saturations)
+        gaps = matched_gaps(self.gap_table, self.gap_count)
+        sums = []
+        for position in range(POSITIONS):
+            clips = Counter()
+            sums.append(plane_sum([plane[position] for plane in planes], clips))
+            self.saturations.update(clips)
+
+            # The prediction replaces the plane sum of a gap
+            if clips:
+                cell.clip("plane_sum", "gap" if position in gaps else None, position)
+
+        clipped = set()
+        grid = predict(sums, self.gap_table, self.gap_count, self.window_columns, self.saturations, clipped)
+        for position in clipped:
+            cell.clip("prediction", position=position)
+        self.saturated |= bool(cell.counted)
+        return grid

@@ -10,7 +10,8 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 import vaa_model as vaa  # noqa: E402
 
-CASE_NAMES = ["doppler", "gaps", "gaps64", "malformed", "reset", "saturation", "workload"]
+CASE_NAMES = ["doppler", "gaps", "gaps64", "malformed", "reset", "saturated_reset", "saturated_sites",
+              "saturation", "workload"]
 
 
 def sample(i, q):
@@ -354,6 +355,220 @@ def test_core_reset_clears_gap_count():
     assert vaa.unpack_sample(grid[3]) == (4, -4)
 
 
+# STATUS.SATURATED
+
+EIGHTH_TURN = 0x2000
+
+
+def saturation_tables(special=(), gaps=()):
+    """Identity tables with an eighth-turn entry (cos = sin = 23170) and special channels as (channel, entry)."""
+    entries, cossin, gap_words = identity_tables()
+    cossin[EIGHTH_TURN >> 8] = vaa.pack_cossin(23170, 23170)
+    for channel, entry in special:
+        entries[channel] = entry.pack()
+    for index, entry in enumerate(gaps):
+        gap_words[index] = entry.pack()
+    return entries, cossin, gap_words
+
+
+def shared_entries(position=200):
+    """Channels 20, 21 and 22 on the three planes of a position that no other channel reaches."""
+    return [(channel, vaa.ChannelEntry(0, 0, 32767, position, plane)) for plane, channel in enumerate((20, 21, 22))]
+
+
+def rotation_entry(position=5, plane=0):
+    return vaa.ChannelEntry(step=0, cal_phase=EIGHTH_TURN, gain=8192, position=position, plane=plane)
+
+
+def gain_entry(position=5, plane=0):
+    return vaa.ChannelEntry(step=0, cal_phase=EIGHTH_TURN, gain=-32768, position=position, plane=plane)
+
+
+def with_samples(values, samples):
+    return lambda channel: samples.get(channel, values(channel))
+
+
+def run_cells(model, *cells):
+    grids = []
+    for beats in cells:
+        grids += model.run(beats)
+    return grids
+
+
+def test_eighth_turn_and_gain_of_minus_one_clip_alone():
+    # (32767, 32767) turned by an eighth of a turn gives im = 46339
+    clips = Counter()
+    assert vaa.rotate(32767, 32767, 23170, 23170, clips) == (0, 32767)
+    assert clips == Counter({("rotation", "high"): 1})
+
+    # (-23171, 23171) gives re = -32768 exactly, which only a gain of -1.0 pushes over
+    clips = Counter()
+    assert vaa.rotate(-23171, 23171, 23170, 23170, clips) == (-32768, 0)
+    assert not clips
+    assert vaa.apply_gain(-32768, 0, -32768, clips) == (32767, 0)
+    assert clips == Counter({("gain", "high"): 1})
+
+
+def test_quiet_cell_leaves_saturated_clear():
+    model = vaa.VaaModel(*saturation_tables([(5, rotation_entry()), (6, gain_entry(position=6))]))
+    model.enable()
+    run_cells(model, cell_beats(first))
+    assert not model.saturated
+    assert model.cell_saturations[-1].counted == set()
+    assert model.cell_saturations[-1].dropped == set()
+
+
+def test_each_site_alone_sets_saturated():
+    tap_gap = gap(12, (4, 1023, 0))
+    tables = saturation_tables([(5, rotation_entry()), (6, gain_entry(position=6))] + shared_entries(), [tap_gap])
+    cells = {
+        "rotation": {5: (32767, 32767)},
+        "gain": {6: (-23171, 23171)},
+        "plane_sum": {20: (20000, 0), 21: (20000, 0), 22: (20000, 0)},
+        "prediction": {8: (32767, -32768)},
+    }
+    for site, samples in cells.items():
+        model = vaa.VaaModel(*tables, gap_count=1)
+        model.enable()
+        (grid,) = model.run(cell_beats(with_samples(first, samples)))
+        assert model.saturated, site
+        assert model.cell_saturations[-1].counted == {site}, site
+        assert model.cell_saturations[-1].dropped == set(), site
+        assert model.cell_saturations[-1].first_beat == {"plane_sum": 100, "prediction": 6}.get(site, 0), site
+        if site == "plane_sum":
+            assert vaa.unpack_sample(grid[200]) == (32767, 0)
+        if site == "prediction":
+            assert vaa.unpack_sample(grid[12]) == (32767, -32768)
+
+
+def test_plane_code_3_clips_do_not_count():
+    model = vaa.VaaModel(*saturation_tables([(5, rotation_entry(plane=vaa.DISCARD_PLANE)),
+                                             (6, gain_entry(position=6, plane=vaa.DISCARD_PLANE))]))
+    model.enable()
+    (grid,) = model.run(cell_beats(with_samples(first, {5: (32767, 32767), 6: (-23171, 23171)})))
+    assert not model.saturated
+    assert model.cell_saturations[-1].dropped == {("rotation", "plane 3"), ("gain", "plane 3")}
+    assert grid[5] == 0 and grid[6] == 0
+
+
+def test_fragment_clip_is_dropped_and_a_full_first_cell_counts():
+    tables = saturation_tables([(0, rotation_entry(position=0))])
+    clip = with_samples(first, {0: (32767, 32767)})
+
+    # Clip on beat 0 of a first cell that ends on beat 40
+    model = vaa.VaaModel(*tables)
+    model.enable()
+    assert run_cells(model, cell_beats(clip, count=40)) == []
+    assert not model.saturated
+    assert model.cell_saturations[-1].dropped == {("rotation", "fragment")}
+    assert model.events == Counter(fragment=1)
+
+    # The same clip in a first cell of 96 beats
+    model.core_reset()
+    model.enable()
+    assert len(run_cells(model, cell_beats(clip))) == 1
+    assert model.saturated
+    assert model.cell_saturations[-1].counted == {"rotation"}
+
+
+def test_clip_of_a_cut_cell_is_lost_with_the_reset():
+    model = vaa.VaaModel(*saturation_tables([(0, rotation_entry(position=0))]))
+    model.enable()
+    run_cells(model, cell_beats(with_samples(first, {0: (32767, 32767)}), count=20, last=False))
+    assert not model.saturated
+    assert model.pending.counted == {"rotation"}
+    model.core_reset()
+    model.enable()
+    run_cells(model, cell_beats(first))
+    assert not model.saturated
+
+
+def test_short_cell_clip_counts_and_zero_fill_clips_nowhere():
+    model = vaa.VaaModel(*saturation_tables([(0, rotation_entry(position=0))]))
+    model.enable()
+    run_cells(model, cell_beats(first), cell_beats(with_samples(first, {0: (32767, 32767)}), count=40))
+    assert model.saturated
+    assert model.cell_saturations[-1].counted == {"rotation"}
+    assert model.events == Counter(short_cell=1)
+
+
+def test_plane_sum_at_a_gap_is_replaced_and_does_not_count():
+    # Half of position 188, which holds (189, -189)
+    tables = saturation_tables(shared_entries(), [gap(200, (12, 256, 0))])
+    samples = {20: (20000, -20000), 21: (20000, -20000), 22: (20000, -20000)}
+    model = vaa.VaaModel(*tables, gap_count=1)
+    model.enable()
+    (grid,) = model.run(cell_beats(with_samples(first, samples)))
+    assert not model.saturated
+    assert model.cell_saturations[-1].dropped == {("plane_sum", "gap")}
+    assert vaa.unpack_sample(grid[200]) == (95, -94)
+
+    # Without the gap entry the same sum reaches the grid
+    model = vaa.VaaModel(*tables, gap_count=0)
+    model.enable()
+    (grid,) = model.run(cell_beats(with_samples(first, samples)))
+    assert model.saturated
+    assert vaa.unpack_sample(grid[200]) == (32767, -32768)
+
+
+def test_every_prediction_counts():
+    # A clipped plane sum at gap 200 is dropped, the clipped prediction of gap 204 counts
+    tables = saturation_tables(shared_entries(), [gap(200, (12, 256, 0)), gap(204, (16, 1023, 0))])
+    samples = {20: (20000, 0), 21: (20000, 0), 22: (20000, 0), 188: (32767, 0)}
+    model = vaa.VaaModel(*tables, gap_count=2)
+    model.enable()
+    (grid,) = model.run(cell_beats(with_samples(first, samples)))
+    assert model.saturated
+    assert model.cell_saturations[-1].counted == {"prediction"}
+    assert model.cell_saturations[-1].dropped == {("plane_sum", "gap")}
+    assert model.cell_saturations[-1].first_beat == 102
+    assert vaa.unpack_sample(grid[204]) == (32767, 0)
+
+
+def test_clipped_channel_at_a_gap_counts():
+    # The ingress does not know the gaps, so the rotation clip counts although the prediction replaces the sum
+    model = vaa.VaaModel(*saturation_tables([(5, rotation_entry())], [gap(5, (4, 256, 0))]), gap_count=1)
+    model.enable()
+    model.run(cell_beats(with_samples(first, {5: (32767, 32767)})))
+    assert model.saturated
+    assert model.cell_saturations[-1].counted == {"rotation"}
+
+
+def test_saturated_is_sticky_until_cleared_or_core_reset():
+    model = vaa.VaaModel(*saturation_tables([(0, rotation_entry(position=0))]))
+    model.enable()
+    clip = with_samples(first, {0: (32767, 32767)})
+    run_cells(model, cell_beats(first), cell_beats(clip), cell_beats(first))
+    assert model.saturated
+    model.clear_saturated()
+    assert not model.saturated
+    run_cells(model, cell_beats(clip))
+    assert model.saturated
+    model.core_reset()
+    assert not model.saturated
+
+
+def test_saturated_of_the_released_cases():
+    # Only the saturation case sets the bit, which the testbench expects at its end
+    for name in CASE_NAMES:
+        if name.startswith("saturated_"):
+            continue
+        folder = ROOT / "tests" / "cases" / name
+        meta = read_hex(folder / "meta.hex")
+        model = vaa.VaaModel(read_hex(folder / "chan.hex"), read_hex(folder / "cossin.hex"),
+                             read_hex(folder / "gap.hex"), meta[3])
+        model.enable()
+        saturated = False
+        for start, count, kind in cell_fields(read_hex(folder / "cells.hex")):
+            replay_beats(model, read_hex(folder / "in.hex")[start:start + count])
+            saturated |= model.saturated
+            if kind == 3:
+                model.core_reset()
+                model.set_gap_count(meta[3])
+                model.enable()
+        assert saturated == (name == "saturation"), name
+
+
 def test_output_beats():
     grid = [sample(p, -p) for p in range(vaa.POSITIONS)]
     beats = vaa.grid_beats(grid)
@@ -374,6 +589,19 @@ def test_every_case_is_present():
     assert sorted(p.name for p in (ROOT / "tests" / "cases").iterdir()) == CASE_NAMES
 
 
+def cell_fields(cells):
+    return [(cell & 0xFFFF, (cell >> 16) & 0xFFFF, cell >> 32) for cell in cells]
+
+
+def replay_beats(model, words):
+    grids = []
+    for word in words:
+        grid = model.send(word & (1 << 64) - 1, (word >> 64) & 0x7F, bool(word >> 72 & 1))
+        if grid is not None:
+            grids.append(grid)
+    return grids
+
+
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_replays(name):
     folder = ROOT / "tests" / "cases" / name
@@ -384,16 +612,25 @@ def test_case_replays(name):
     assert meta[0] == len(beats) and meta[1] == len(expected) and meta[2] == len(cells)
     assert meta[4:] == [0, 0, 0, 0]
 
+    # Cases of STATUS.SATURATED give the bit after each cell, which the testbench then clears, and the
+    # output beat after which a read returns it as 1
+    saturated = None
+    if (folder / "saturated.hex").exists():
+        saturated = read_hex(folder / "saturated.hex")
+        assert len(saturated) == len(cells)
+
     model = vaa.VaaModel(read_hex(folder / "chan.hex"), read_hex(folder / "cossin.hex"),
                          read_hex(folder / "gap.hex"), meta[3])
     model.enable()
     grids = []
-    for cell in cells:
-        start, count, kind = cell & 0xFFFF, (cell >> 16) & 0xFFFF, cell >> 32
-        for word in beats[start:start + count]:
-            grid = model.send(word & (1 << 64) - 1, (word >> 64) & 0x7F, bool(word >> 72 & 1))
-            if grid is not None:
-                grids.append(grid)
+    for index, (start, count, kind) in enumerate(cell_fields(cells)):
+        grids += replay_beats(model, beats[start:start + count])
+        if saturated is not None:
+            assert model.saturated == bool(saturated[index] & 1), f"cell {index}"
+            assert bool(saturated[index] & 0xF0) == model.saturated, f"cell {index}"
+            if kind != 3:
+                assert saturated[index] >> 12 == (model.cell_saturations[-1].first_beat or 0), f"cell {index}"
+            model.clear_saturated()
         if kind == 3:
             model.core_reset()
             model.set_gap_count(meta[3])
