@@ -3,7 +3,7 @@
 FLOW ?= build/flow
 DESIGN ?= fansipan_vaa
 THREADS ?= 4
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: ci-place checks check-predictor-loop window-report check-clock-tree

@@ -4,7 +4,7 @@ FLOW ?= build/flow
 DESIGN ?= fansipan_vaa
 THREADS ?= 4
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
-SCAN_CHECKS := build/checks
+SCAN_CHECKS ?= build/checks
 
 .PHONY: scan-stitch scan-shift reset-x
 
@@ -34,10 +34,13 @@ endef
 
 # The shift simulation runs on the stitched netlist unless SCAN_SHIFT_ODB
 # names a later database (make signoff gives the one that it judges). The
-# chain order is the stitching stage's report either way.
+# chains are the stitching stage's report unless SCAN_CHAINS names the
+# report of an ECO that added flops.
 SCAN_SHIFT_ODB ?= $(FLOW)/scan/$(DESIGN).odb
+SCAN_CHAINS ?= $(FLOW)/scan/chains.txt
 scan-shift: $(SCAN_SHIFT_ODB)
-	$(call scan_check,scan_shift,SCAN_ODB=$< SCAN_CHAINS=$(FLOW)/scan/chains.txt $(OPENROAD) checks/scan_shift.tcl)
+	$(call scan_check,scan_shift,SCAN_ODB=$< SCAN_CHAINS=$(SCAN_CHAINS) $(OPENROAD) checks/scan_shift.tcl)
 
+RESET_X_RTL ?= rtl
 reset-x:
-	$(call scan_check,reset_x,RESET_X_RTL=rtl $(OPENROAD) checks/reset_x.tcl)
+	$(call scan_check,reset_x,RESET_X_RTL=$(RESET_X_RTL) $(OPENROAD) checks/reset_x.tcl)

@@ -76,6 +76,29 @@ set_thread_count $threads
 # only a timed session can find, so the hand-off SDC is written from one.
 if {$view eq "sdc"} {
     write_sdc -no_timestamp $out_file
+
+    # write_sdc lists the derates of single library cells in an order that
+    # changes from one session to the next. They are sorted by cell name,
+    # descending, with early before late (the order of release 1.2's view),
+    # so that one database always gives the same file.
+    set channel [open $out_file]
+    set lines [split [read -nonewline $channel] \n]
+    close $channel
+    set derates [lsearch -all -inline -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+    set keyed [lmap line $derates {
+        regexp {get_lib_cells \{([^\}]*)\}} $line -> cell
+        regexp { (-early|-late) } $line -> edge
+        list $cell $edge $line
+    }]
+    set sorted [lmap entry [lsort -index 0 -decreasing [lsort -index 1 -increasing $keyed]] {lindex $entry 2}]
+    set first [lsearch -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+    if {$first >= 0} {
+        set others [lsearch -all -inline -not -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+        set lines [linsert $others $first {*}$sorted]
+    }
+    set channel [open $out_file w]
+    puts $channel [join $lines \n]
+    close $channel
     exit
 }
 
