@@ -65,6 +65,7 @@ reset-x-netlist:
 # MUTANT_EQUIVALENCE_MUTANTS=control it takes observable mutants instead, and
 # its proofs must then fail with counterexamples.
 MUTANT_EQUIVALENCE_MUTANTS ?= survivors
+MUTANT_EQUIVALENCE_RTL ?= rtl
 .PHONY: mutant-equivalence
 mutant-equivalence:
-	$(call run_check,mutant_equivalence_$(MUTANT_EQUIVALENCE_MUTANTS),MUTANT_EQUIVALENCE_RTL=rtl MUTANT_EQUIVALENCE_MUTANTS=$(MUTANT_EQUIVALENCE_MUTANTS) checks/mutant_equivalence.sh)
+	$(call run_check,mutant_equivalence_$(MUTANT_EQUIVALENCE_MUTANTS),MUTANT_EQUIVALENCE_RTL=$(MUTANT_EQUIVALENCE_RTL) MUTANT_EQUIVALENCE_MUTANTS=$(MUTANT_EQUIVALENCE_MUTANTS) checks/mutant_equivalence.sh)

@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 rtl="${MUTANT_EQUIVALENCE_RTL:-rtl}"
 mutants="${MUTANT_EQUIVALENCE_MUTANTS:-survivors}"
 work=build/checks/mutant_equivalence
-prove_limit_s=600
+prove_limit_s=${MUTANT_EQUIVALENCE_PROVE_LIMIT_S:-600}
 cover_limit_s=1800
 passed=0
 failed=0

@@ -88,9 +88,14 @@ proc fits_in_place {block rows inst} {
 
 # A start cell that a repair widened beyond its space gets its old size
 # back. Holding it by dont_touch instead stops the resizer where it buffers
-# before such a cell's pin (RSZ-3006), so the next repair pass may try it
-# again, and the last restore stands.
+# before such a cell's pin (RSZ-3006). On round 1 the resizer widened the
+# same two product registers of the predictor in every pass, to drive the
+# copied cone on their outputs, and their restored size missed setup by
+# 33 ps. So the copied cells that such a register drives are moved behind a
+# buffer of their own beside it, and the register keeps its old load.
+set isolation_buffers 0
 proc restore_unfit {block before released} {
+    global isolation_buffers
     set rows [row_occupancy $block]
     set restored 0
     foreach inst [$block getInsts] {
@@ -101,6 +106,29 @@ proc restore_unfit {block before released} {
         if {[fits_in_place $block $rows $inst]} continue
         $inst swapMaster [[ord::get_db] findMaster $master]
         incr restored
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            set moved {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![dict exists $released [[$load getInst] getName]]} {
+                    lappend moved $load
+                }
+            }
+            if {[llength $moved] == 0} continue
+            incr isolation_buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] saturated_isolation_$isolation_buffers]
+            set buffered [odb::dbNet_create $block saturated_isolation_net_$isolation_buffers]
+            foreach load $moved {
+                $load disconnect
+                $load connect $buffered
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffered
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            puts "repair: [llength $moved] copied loads of [$inst getName]/[[$iterm getMTerm] getName] moved behind [$buffer getName]"
+        }
     }
     return $restored
 }
@@ -121,6 +149,8 @@ repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
 set restored [restore_unfit $block $before $released]
 puts "repair: $restored resized start cells restored after the last repair"
+report_worst_slack -max
+report_worst_slack -min
 # Legalization of new cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -147,17 +177,46 @@ if {[llength $moved] > 0} {
 
 # Wires of the changed nets
 # Nets that the step before left with a routing violation are routed again
-# too: the patch step ended with one M2 spacing violation at a pin of the gap
-# table, where a rerouted net met a neighbour that it could no longer move.
+# too. The patch step and the first round each ended with one M2 spacing
+# violation of gap_rdata[44] against the gap table's own pin shapes, where
+# the net meets the macro among the kept wiring of its neighbour pins, so the
+# nets of a macro's pins within 2 um of a violation are routed again as well.
 set violated {}
 set violations_file [file dirname $source_odb]/violations.rpt
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
 if {[file exists $violations_file]} {
     set channel [open $violations_file]
+    set sources {}
     foreach line [split [read $channel] \n] {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [lsearch -exact $violated $net] < 0} {
-                lappend violated $net
+        if {[regexp {srcs:} $line]} {
+            set sources [regexp -all -inline {(?:net|inst):\S+} $line]
+            continue
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+        lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        foreach source $sources {
+            lassign [split $source :] kind name
+            if {$kind eq "net"} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [lsearch -exact $violated $net] < 0} {
+                    lappend violated $net
+                }
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $violated $net] >= 0} continue
+                foreach shape [$iterm getGeometries] {
+                    set box [lindex $shape 1]
+                    if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach
+                            && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
+                        lappend violated $net
+                        break
+                    }
+                }
             }
         }
     }

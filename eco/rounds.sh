@@ -6,7 +6,7 @@
 # after it repairs on sign-off's extraction of the step before
 # (eco/repair.tcl) and routes again. Every step streams its GDS and is timed
 # on its own extraction, and the first step that meets setup and hold at
-# both corners becomes build/saturated/final. Called by make with OPENROAD,
+# both corners with no routing violation left becomes build/saturated/final. Called by make with OPENROAD,
 # KLAYOUT, DESIGN, THREADS and FLOW_HOME set.
 set -u
 root=build/saturated
@@ -35,8 +35,13 @@ route() {
 }
 
 # GDS, extraction and timing of a step; returns 0 when setup and hold are met
+# and the router left no violation
 judge() {
     local step=$1 out=$root/$1 corner missed=0
+    if grep -q 'violation type' $out/violations.rpt; then
+        echo "eco: $(grep -c 'violation type' $out/violations.rpt) routing violations left in $step"
+        missed=1
+    fi
     $KLAYOUT -zz -r flow/gds.py -rd design=$DESIGN -rd flow_home=$FLOW_HOME \
         -rd def_file=$out/$DESIGN.def -rd gds_file=$out/$DESIGN.gds > $out/gds.log 2>&1 ||
         { tail -20 $out/gds.log; exit 1; }
@@ -64,19 +69,27 @@ keep() {
     exit 0
 }
 
-# Patch step
-rm -rf $root/patch $root/round_* $root/final $root/*_extraction
-mkdir -p $root/patch
-echo "eco patch: cones of $root/cones/cones.txt into $start_odb"
-ECO_START_ODB=$start_odb ECO_CONES=$root/cones/cones.txt ECO_START_CHAINS=$start_chains ECO_OUT=$root/patch \
-    env $OPENROAD eco/patch.tcl > $root/patch/patch.log 2>&1 || { tail -20 $root/patch/patch.log; exit 1; }
-grep '^patch:' $root/patch/patch.log
-route $root/patch || exit 1
-judge patch && keep patch
+# Patch step, unless ECO_RESUME names a kept step to go on from
+resume=${ECO_RESUME:-}
+if [ -z "$resume" ]; then
+    rm -rf $root/patch $root/round_* $root/final $root/*_extraction
+    mkdir -p $root/patch
+    echo "eco patch: cones of $root/cones/cones.txt into $start_odb"
+    ECO_START_ODB=$start_odb ECO_CONES=$root/cones/cones.txt ECO_START_CHAINS=$start_chains ECO_OUT=$root/patch \
+        env $OPENROAD eco/patch.tcl > $root/patch/patch.log 2>&1 || { tail -20 $root/patch/patch.log; exit 1; }
+    grep '^patch:' $root/patch/patch.log
+    route $root/patch || exit 1
+    judge patch && keep patch
+    previous=patch
+    first=1
+else
+    previous=$resume
+    first=$(( ${resume#round_} + 1 ))
+    echo "eco: going on from $root/$resume"
+fi
 
 # Rounds on extracted parasitics
-previous=patch
-for round in $(seq 1 $rounds); do
+for round in $(seq $first $rounds); do
     step=round_$round
     mkdir -p $root/$step
     cp $root/patch/chains.txt $root/patch/patch.txt $root/$step/

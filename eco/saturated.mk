@@ -115,14 +115,28 @@ saturated-views-commit: $(SATURATED)/final/$(DESIGN).gds
 # The project's own checks on the ECO database, with its chain report, the
 # patched RTL and the patched synthesis, logs in build/saturated/checks
 SATURATED_SIGNOFF_OUT := build/signoff/$(DESIGN)_saturated
-saturated-checks: $(SATURATED)/final/$(DESIGN).odb saturated-source
-	$(MAKE) -k scan-shift reset-x reset-x-netlist window-report check-predictor-loop check-predictor-loop-final \
-		check-floorplan-final check-slvt-final check-utilization-final check-clock-tree \
-		FLOW=$(SATURATED) CHECKS=$(SATURATED)/checks SCAN_CHECKS=$(SATURATED)/checks \
-		RESET_X_RTL=$(SATURATED_SOURCE)/rtl NETLIST=$(SATURATED)/final/$(DESIGN).v \
-		SCAN_SHIFT_ODB=$(SATURATED)/final/$(DESIGN).odb SCAN_CHAINS=$(SATURATED)/final/chains.txt \
-		WINDOW_ODB=$(SATURATED)/final/$(DESIGN).odb WINDOW_SPEF=$(SATURATED_SIGNOFF_OUT)/parasitics/SS.spef \
-		CLOCK_ODB=$(SATURATED)/final/$(DESIGN).odb CLOCK_SPEF=$(SATURATED_SIGNOFF_OUT)/parasitics/SS.spef
+SATURATED_FINAL := $(SATURATED)/final/$(DESIGN)
+.PHONY: saturated-predictor-loop saturated-floorplan saturated-slvt saturated-utilization
+saturated-checks: $(SATURATED_FINAL).odb saturated-source saturated-synth
+	$(MAKE) -k scan-shift reset-x reset-x-netlist window-report check-predictor-loop-final check-clock-tree \
+		mutant-equivalence saturated-predictor-loop saturated-floorplan saturated-slvt saturated-utilization \
+		CHECKS=$(SATURATED)/checks SCAN_CHECKS=$(SATURATED)/checks \
+		RESET_X_RTL=$(SATURATED_SOURCE)/rtl MUTANT_EQUIVALENCE_RTL=$(SATURATED_SOURCE)/rtl NETLIST=$(SATURATED_FINAL).v \
+		SCAN_SHIFT_ODB=$(SATURATED_FINAL).odb SCAN_CHAINS=$(SATURATED)/final/chains.txt \
+		WINDOW_ODB=$(SATURATED_FINAL).odb WINDOW_SPEF=$(SATURATED_SIGNOFF_OUT)/parasitics/SS.spef \
+		CLOCK_ODB=$(SATURATED_FINAL).odb CLOCK_SPEF=$(SATURATED_SIGNOFF_OUT)/parasitics/SS.spef
+
+saturated-predictor-loop:
+	$(call run_check,predictor_loop,NETLIST=$(SATURATED)/synth/$(DESIGN).v $(CHECK_OPENROAD) checks/predictor_loop.tcl)
+
+saturated-floorplan:
+	$(call run_check,floorplan_final,ODB=$(SATURATED_FINAL).odb STAGE=final $(CHECK_OPENROAD) checks/floorplan.tcl)
+
+saturated-slvt:
+	$(call run_check,slvt_share_final,ODB=$(SATURATED_FINAL).odb $(CHECK_OPENROAD) checks/slvt_share.tcl)
+
+saturated-utilization:
+	$(call run_check,utilization_final,ODB=$(SATURATED_FINAL).odb STAGE=final $(CHECK_OPENROAD) checks/utilization.tcl)
 
 # Sign-off of the ECO's configuration, then its own checks
 signoff-saturated: $(SATURATED)/final/$(DESIGN).gds saturated-views saturated-source
@@ -131,3 +145,9 @@ signoff-saturated: $(SATURATED)/final/$(DESIGN).gds saturated-views saturated-so
 	$(MAKE) saturated-checks; \
 	checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+
+# Picture of the ECO's layout, drawn as the released one is
+.PHONY: saturated-layout-image
+saturated-layout-image: $(SATURATED_FINAL).def
+	$(KLAYOUT) -zz -r flow/layout_image.py -rd def_file=$< -rd "lefs=$(LAYOUT_LEFS)" \
+		-rd image=$(SATURATED_FINAL).png
