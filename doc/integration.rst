@@ -560,6 +560,51 @@ model must carry the voltage and temperature of the kit's library of its corner,
 and every clock-to-output entry of the FF model must lie below 90% of the SS
 model's.
 
+Release 1.3
+-----------
+
+Release 1.3 adds ``STATUS.SATURATED`` (bit 12, write 1 to clear) as a functional ECO on
+the layout of release 1.2. Pins, pin order, outline, placement and clock tree of release
+1.2 stay, and only the new logic was added, placed and routed. Ports, latencies,
+throughput and every other register are unchanged, so a chip that reads release 1.2's
+views needs no change besides the new views, and software sees bit 12, which release
+1.2 reads as 0.
+
+The two releases are two sign-off configurations of one repository:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Release
+     - Configuration
+     - Database
+     - Committed views
+   * - 1.2
+     - ``signoff/fansipan_vaa.toml``
+     - ``build/flow/eco/`` (``make eco``)
+     - ``views/``
+   * - 1.3
+     - ``signoff/fansipan_vaa_saturated.toml``
+     - ``build/saturated/final/`` (``make saturated-eco``)
+     - ``views/saturated/``
+
+The ECO adds 2,695 copied gates and nine scan flops, plus the repair's buffers, and
+removes 13 cells of the old read-data cone of bit 12. The nine flops are on core_clk,
+five of them behind the clock gates of their pipeline stages. None is a stream port
+register, so the port timing of the views moves only as far as the routing of the
+changed nets moves it. The scan chains keep their ports and order, and chains 0 to 10 now
+hold 274 flops and chains 11 to 15 hold 273, so a chain's length changes from 273 to 274
+on chains 2 to 10. Chains 0 and 1 still hold 274.
+
+The views in ``views/saturated/`` are of run saturated-1, built by ``make
+saturated-views-commit SATURATED_VIEWS_RUN=saturated-1``, and ``make check-views`` passed
+its 15 items on them. That database is not signed off: one M2 spacing violation at a pin
+of the gap table is still open. On it setup at SS has +1.4 ps left (release 1.2: +25.5 ps)
+and hold at FF +15.3 ps (release 1.2: +13.0 ps). The port arcs of the two sets of models
+were not compared. The run record (runs/saturated_eco.rst) gives the cells by unit,
+the clock leaf and chain place of each new flop, and timing before and after.
+
 Limitations
 -----------
 

@@ -56,3 +56,7 @@ eco-8,b80cad0,2026-12-24,post-route ECO (one round),25.5,0.0,36.4 (SS) / 9.3 (FF
 power-ir-7,6dfb471,2026-12-23,signoff --only power and ir on eco-7 with the new lock,,,,,,22021,,3 mW per fakeram7_256x32 instance (27 mW of macro allowance): IR 2.98% VDD / 2.95% VSS inside 3%; power 67.71 mW; the grid was not changed
 signoff-8,af435e4,2026-12-24,whole sign-off run on eco-8 (build B; recorded),25.5,0.0,+13.0 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; rebuilt equal on build A's views; IR 2.98% / 2.95%; power 67.71 mW; clock slew at TT 50.5 ps; own checks all pass: stream port registers -22.7 to +20.8 ps of the 254.8 ps mean
 release-1.2,761a8b2,2026-12-24,signoff --release on eco-8 (build B),25.5,0.0,+13.0 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; rebuilt 3 of 3 and record 18 of 18; two clean builds equal at every stage (runs/release_1_2_hashes.txt)
+saturated-1 patch,075f935,2026-12-24,functional ECO patch step on eco-8 (STATUS.SATURATED),-37.7,,-35.7 (FF),,1,22021,,2704 cells added (2695 copied gates and 9 scan flops) and 13 removed; 11958 nets unrouted; route 65 minutes; 1 M2 spacing violation at gap_rdata[44]; IR 2.988% / 2.961%; power 68.23 mW
+saturated-1 round 1,075f935,2026-12-24,ECO repair round on the patch step's extraction,-33.4,,+12.1 (FF),,1,22021,,two product registers widened in every pass did not fit in place and were restored; 866 nets unrouted; the same violation 5.8 um lower
+saturated-1 round 2,8fb1063,2026-12-24,ECO repair round with isolation buffers (kept as final),+1.4,,+12.0 (FF),,1,22021,,4 isolation buffers behind the restored product registers; 85 macro-pin nets rerouted with the violating one; the violation stays; round 3 stopped by hand
+signoff-saturated-1,8fb1063,2026-12-24,whole sign-off run of fansipan_vaa_saturated on saturated-1 (recorded),+1.4,0.0,+15.3 (worst corner),0,1,22021,,SIGNOFF OPEN: 29 passed; open: routing (pending); frozen cells_added 2737 removed 13 resized 30 moved 0 nets_rerouted 10804; IR 2.988% / 2.961%; power 68.24 mW

@@ -15,3 +15,19 @@ fansipan_vaa,setup_slack_ns,0.025521
 fansipan_vaa,synth_cells,55024
 fansipan_vaa,timed_endpoints,18885
 fansipan_vaa,wire_length_um,378931
+fansipan_vaa_saturated,bench_cycles_per_cell,256
+fansipan_vaa_saturated,bench_workload_from_ns,46530
+fansipan_vaa_saturated,bench_workload_to_ns,48322
+fansipan_vaa_saturated,cell_area_um2,8168.53
+fansipan_vaa_saturated,core_area_um2,22020.8
+fansipan_vaa_saturated,die_area_um2,23421.9
+fansipan_vaa_saturated,excepted_endpoints,1792
+fansipan_vaa_saturated,exceptions,12
+fansipan_vaa_saturated,hold_slack_ns,0.015259
+fansipan_vaa_saturated,max_delays_ns,11
+fansipan_vaa_saturated,period_ns,1
+fansipan_vaa_saturated,power_mw,68.2387
+fansipan_vaa_saturated,setup_slack_ns,0.001359
+fansipan_vaa_saturated,synth_cells,55050
+fansipan_vaa_saturated,timed_endpoints,18921
+fansipan_vaa_saturated,wire_length_um,407188

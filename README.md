@@ -16,7 +16,16 @@ by `make layout-image`. Ingress is blue, predictor orange, window red, output pa
 grid writer and reader green, register port brown, macros dark grey, and fill, taps and the
 flow's buffers light grey.
 
-**Status: signed off, release 1.2.** Two builds of the release flow, each from an empty build
+**Status: release 1.2 is signed off; release 1.3 is open (one routing violation).** Release 1.3
+adds `STATUS.SATURATED` (bit 12) as a functional ECO on release 1.2's layout, under a sign-off
+configuration of its own, `fansipan_vaa_saturated` (section Release 1.3). Its whole sign-off run
+on the ECO database of run saturated-1 ended `SIGNOFF OPEN fansipan_vaa_saturated (not signed
+off): 29 passed; open: routing; not applicable: antenna, levels, faults, record`, with frozen,
+equiv, rtl and rebuilt among the passed checks. The open item is one M2 spacing violation at a
+pin of the gap table, listed in signoff/pending. The release run of release 1.3 (a clean `make
+signoff` and `--release` on both configurations) has not been run.
+
+Release 1.2 stays as released. Two builds of the release flow, each from an empty build
 folder, gave the same files at every stage from synthesis to the ECO's GDS and the hand-off
 views (runs/release_1_2_hashes.txt). The whole sign-off run on build B (signoff-8, on commit
 af435e4, recorded in runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not
@@ -27,10 +36,24 @@ fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels, faults`, with 
 DRC, LVS, IR drop, power, throughput, coverage and mutants pass at every corner in both modes,
 and the project's own checks all pass on the same database, the clock budgets of the
 specification (Clock structure; Budgets) among them: the stream port registers arrive from
--22.7 to +20.8 ps of the mean core_clk arrival at SS, against 30 ps. signoff/pending is empty.
+-22.7 to +20.8 ps of the mean core_clk arrival at SS, against 30 ps.
 
 Known weaknesses of this state:
 
+- Release 1.3's ECO database (saturated-1) keeps one M2 spacing violation of `gap_rdata[44]`
+  against the gap table's east pin edge (x = 208.50 um). The copied read-data gate of STATUS
+  bit 12 that this net now reaches lies west of the macro, and three routes (the patch step
+  and two repair rounds) each left the violation at another place along the macro's edge.
+  Routing the neighbour pins' nets again with it (round 2) did not cure it.
+- Release 1.3 meets setup by only +1.4 ps at SS (release 1.2: +25.5 ps). The worst paths run
+  from the predictor's product registers, which now also drive the copied sums of the
+  saturation flag, into `predict_data`. Hold is +15.3 ps (FF).
+- The ingress does not know the gap list, so a clipped channel that the channel table maps
+  to a position that the gap table also lists sets `STATUS.SATURATED`, although the
+  prediction replaces that position's plane sum (specification, Saturation flag).
+- The base database of release 1.3's ECO in this work was a copy of release 1.2's build A
+  folder, whose 37 stage hashes equal runs/release_1_2_hashes.txt after the views' SDC order
+  fix. A clean build of the base with the ECO on top has not been run.
 - IR drop has little margin: 2.98% on VDD and 2.95% on VSS against 3%. The figures use the
   locked macro power, 3 mW for every instance of `fakeram7_256x32`, because sign-off adds
   macro power by master and that master serves the six grid planes (2 mW each in the
@@ -96,6 +119,61 @@ The window report (`make window-report`) on eco-8 with the sign-off run's SS par
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
+
+## Release 1.3 (open)
+
+Release 1.3 adds `STATUS.SATURATED` (bit 12, write 1 to clear): it sets when a rotation sum,
+gain result, plane sum or tap sum of a grid that leaves the block lies outside
+-32768..32767 before it is clamped (specification, Saturation flag; interface, STATUS). It
+enters release 1.2's layout as a functional ECO, so the repository holds two sign-off
+configurations:
+
+| configuration | RTL and testbench | database | committed views | built by |
+| --- | --- | --- | --- | --- |
+| `signoff/fansipan_vaa.toml` (release 1.2) | rtl/, tb/ as released | build/flow/eco/ (eco-8) | views/ | `make eco`, then `make views` |
+| `signoff/fansipan_vaa_saturated.toml` (release 1.3) | copies in build/saturated/source/ with eco/*.patch applied | build/saturated/final/ | views/saturated/ | `make saturated-eco` on top of `make eco`, then `make saturated-views` |
+
+`make signoff` builds both and signs off both, each with the project's own checks;
+`make signoff-saturated` does the second alone. The ECO's configuration includes the locked
+limits of its name, has a `[frozen]` table with release 1.2's eco-8 database as its start,
+and keeps placement, pins, pin order, outline and clock tree, excepting only the 13 dead
+gates that it removes and the 9 flops that it adds.
+
+The ECO (eco/cones.tcl, eco/patch.tcl, eco/rounds.sh, runs/saturated_eco.rst) copies the
+fan-in cones of the 9 new registers and of `register_port/read_hold[12]` from the patched
+synthesis into a copy of the routed database: 2,695 gates (predictor 1,799, ingress 498,
+grid reader 330, register port 67, top 1), because the clip conditions exist in the released
+netlist only inside the saturators. The new flops are scan flops on clock leaves of their
+own clocks (none is a stream port register), each in a chain of 273 flops, so chains 0 to
+10 hold 274 and chains 11 to 15 hold 273. The layout picture of the ECO database is
+doc/images/saturated_layout.png (drawn by `make saturated-layout-image` from run saturated-1).
+
+Figures from the whole sign-off run on the ECO database of run saturated-1, against release
+1.2 (signoff-8):
+
+| figure | release 1.2 (eco-8) | release 1.3 (saturated-1) |
+| --- | --- | --- |
+| setup at SS | +25.5 ps | +1.4 ps |
+| hold, worst corner (FF) | +13.0 ps | +15.3 ps |
+| routing violations | 0 | 1 (open, signoff/pending) |
+| IR drop VDD / VSS | 2.98% / 2.95% | 2.988% / 2.961% |
+| power on the workload (TT) | 67.71 mW | 68.24 mW |
+| clock slew at TT | 50.5 ps | 51.8 ps |
+| signal slew, worst | 0.273 ns | 0.275 ns |
+| cell area | 7,843.4 um2 | 8,168.5 um2 |
+| wire length | 378,931 um | 407,188 um |
+| cells added, removed, resized, moved (frozen) | | 2,737, 13, 30, 0 |
+| nets rerouted (frozen) | | 10,804 |
+| coverage, lines and branches | 100%, 100% | 100% of 495, 100% of 179 |
+| mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| throughput | 256 cycles per cell | 256 cycles per cell |
+
+The ECO's goals (cells_added at most 3,400, cells_removed at most 13, cells_moved 0,
+nets_rerouted at most 15,000, set from the patch's own figures) pass. The project's own checks all passed on the ECO database in the same make (`make saturated-checks`): the scan shift simulation with the ECO's chain report (34 items, every chain at its listed 273 or 274 flops), the four-state reset simulation on the patched RTL (64) and on the ECO netlist (65), the predictor loop on the patched synthesis and on the ECO netlist, the floorplan and scan check (25 passed, 1 skipped), the SLVT share (6.99%, 4,784 of 68,474 cells), utilization (58.5% of the core, 7 passed, 3 skipped), the clock tree check (mean 257.4 ps; stream port registers from -24.3 to +22.1 ps of the mean, against 30 ps), the window report (16,745 cells, +410.7 ps from a window read to the multiplier registers) and the formal checks of the surviving mutants on the patched RTL (7 passed). Run with the stitching stage's chain report instead, the scan shift check fails on the ECO database (4,370 flops listed for 4,379, and 18 chains one flop longer than listed), which is the case of review finding E3.
+
+Not run for release 1.3: a clean `make signoff` from an empty build folder (the base
+database came from a copy of release 1.2's build A folder), the release run with
+`--release` on both configurations, and a second build of the ECO to show that it repeats.
 
 ## Release 1.2
 
@@ -169,7 +247,8 @@ starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sit
 | constraints/ | the SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | checks/ | the project's own checks (floorplan, scan, SLVT, utilization, predictor loop) |
-| signoff/ | sign-off configuration and the locked limits |
+| eco/ | release 1.3's functional ECO: the RTL and test patches, its make rules and its ECO scripts |
+| signoff/ | the two sign-off configurations and their locked limits |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
 
@@ -186,7 +265,11 @@ The test command is `make test`, which CI (.ci/run) calls after installing what 
 runs the model tests, the check of the generated cases, the documents' check, the unit
 benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its sanity assertions, `signoff run --early` on that database,
-and the floorplan and scan check.
+and the floorplan and scan check, then for release 1.3's patched copies the unit benches,
+`signoff run signoff/fansipan_vaa_saturated.toml --only lock,design,bench,coverage,mutants`,
+the patched synthesis and `signoff run --early` on it. A CI run (.ci/run from a fresh clone
+with an empty HOME) on commit 55a175d passed all 12 sections in 1,431 s, run at low priority
+beside a routing job; that is over the 20 minutes aimed at.
 
 | command | what it does |
 | --- | --- |
@@ -204,6 +287,10 @@ and the floorplan and scan check.
 | `make mutant-equivalence` | the formal checks of surviving mutants 18 and 93 (`MUTANT_EQUIVALENCE_MUTANTS=control` runs observable controls, which must fail) |
 | `make views-commit VIEWS_RUN=NAME` | checks the views and copies the abstract and the two Liberty models into views/ |
 | `make layout-image` | draws a stage's DEF into build/flow/STAGE/fansipan_vaa.png (`IMAGE_STAGE=final`) |
+| `make saturated-source`, `make saturated-synth`, `make saturated-unit` | applies eco/*.patch to copies in build/saturated/source/, synthesizes the patched RTL, and runs the patched unit benches |
+| `make saturated-eco` | release 1.3's ECO on the eco database, in steps under build/saturated/ (patch, then repair rounds), kept as build/saturated/final/ |
+| `make saturated-views`, `make saturated-views-commit SATURATED_VIEWS_RUN=NAME` | the ECO database's views in build/saturated/views/, and their copies in views/saturated/ |
+| `make signoff-saturated`, `make saturated-checks` | `signoff` on the ECO's configuration and the own checks on its database, chain report, patched RTL and patched synthesis |
 | `runs/stage_hashes.sh [BUILD]` | prints the content hash of each stage's output in a build folder, to compare two builds with diff |
 | `runs/port_timing.py build/signoff/fansipan_vaa` | groups sign-off's port-path slacks by port group, as in the integration notes |
 
