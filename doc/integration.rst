@@ -601,8 +601,11 @@ The views in ``views/saturated/`` are of run saturated-1, built by ``make
 saturated-views-commit SATURATED_VIEWS_RUN=saturated-1``, and ``make check-views`` passed
 its 15 items on them. That database is not signed off: one M2 spacing violation at a pin
 of the gap table is still open. On it setup at SS has +1.4 ps left (release 1.2: +25.5 ps)
-and hold at FF +15.3 ps (release 1.2: +13.0 ps). The port arcs of the two sets of models
-were not compared. The run record (runs/saturated_eco.rst) gives the cells by unit,
+and hold at FF +15.3 ps (release 1.2: +13.0 ps). Held against release 1.2's models
+entry by entry, the largest change outside the scan ports is the clock-to-output of
+``m_axis_tvalid``, 37.5 ps longer at SS (815.3 against 777.9 ps in one table entry) and
+16.1 ps at FF, and the scan outputs move by up to 38.1 ps. The cause of the
+``m_axis_tvalid`` change was not traced. The model's area grows from 12,460.5 to 12,785.7 um2. The run record (runs/saturated_eco.rst) gives the cells by unit,
 the clock leaf and chain place of each new flop, and timing before and after.
 
 Limitations

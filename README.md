@@ -48,6 +48,9 @@ Known weaknesses of this state:
 - Release 1.3 meets setup by only +1.4 ps at SS (release 1.2: +25.5 ps). The worst paths run
   from the predictor's product registers, which now also drive the copied sums of the
   saturation flag, into `predict_data`. Hold is +15.3 ps (FF).
+- Held against release 1.2's Liberty models, release 1.3's clock-to-output of
+  `m_axis_tvalid` grew by 37.5 ps at SS (16.1 ps at FF); its cause was not traced. Sign-off
+  still meets the port budgets.
 - The ingress does not know the gap list, so a clipped channel that the channel table maps
   to a position that the gap table also lists sets `STATUS.SATURATED`, although the
   prediction replaces that position's plane sum (specification, Saturation flag).
