@@ -271,8 +271,7 @@ through global placement with its sanity assertions, `signoff run --early` on th
 and the floorplan and scan check, then for release 1.3's patched copies the unit benches,
 `signoff run signoff/fansipan_vaa_saturated.toml --only lock,design,bench,coverage,mutants`,
 the patched synthesis and `signoff run --early` on it. A CI run (.ci/run from a fresh clone
-with an empty HOME) on commit 55a175d passed all 12 sections in 1,431 s, run at low priority
-beside a routing job; that is over the 20 minutes aimed at.
+with an empty HOME) on commit 87d7221 passed all 12 sections in 1,091 s.
 
 | command | what it does |
 | --- | --- |
