@@ -125,8 +125,7 @@ bench:
 
 # Every stage to GDS and the post-route ECO, the whole sign-off run on the
 # ECO's database and GDS (SIGNOFF_STAGE=final judges the routed one before the
-# ECO), and the project's own checks; then the same for release 1.3's
-# functional ECO (eco/saturated.mk). SIGNOFF_ARGS=--record renews
+# ECO), and the project's own checks. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_THREADS ?= 12
 SIGNOFF_STAGE ?= eco
@@ -147,13 +146,9 @@ signoff: $(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).gds views
 		CLOCK_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef \
 		SCAN_SHIFT_ODB=$(FLOW)/$(SIGNOFF_STAGE)/$(DESIGN).odb; \
 	checks=$$?; \
-	$(MAKE) signoff-saturated; \
-	saturated=$$?; \
-	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$saturated -eq 0 ]
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
 
 include checks/checks.mk
 include checks/scan.mk
 include flow/backend.mk
 include flow/views.mk
-include eco/saturated.mk
-include eco/unit.mk

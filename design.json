@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=enable"
+      "+test=enable",
+      "+test=saturated"
     ]
   },
   "spec": "doc/specification.rst",

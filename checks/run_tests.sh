@@ -49,15 +49,6 @@ run_section "signoff early on the placed database" \
     signoff run signoff/fansipan_vaa.toml --early build/flow/gpl/fansipan_vaa.odb --out build/signoff/early
 run_section "floorplan and scan check" make -k check-floorplan-floorplan check-floorplan-gpl
 
-# Release 1.3's functional ECO: its patched RTL and benches, then the patched
-# synthesis under its own configuration
-run_section "ECO unit benches" make saturated-unit
-run_section "ECO signoff lock, design, bench, coverage and mutants" \
-    signoff run signoff/fansipan_vaa_saturated.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_saturated
-run_section "ECO synthesis" make saturated-synth
-run_section "ECO signoff early on the patched synthesis" \
-    signoff run signoff/fansipan_vaa_saturated.toml --early build/saturated/synth/fansipan_vaa.v --out build/signoff/early_saturated
-
 echo
 if [ "${#failed[@]}" -gt 0 ]; then
     for title in "${failed[@]}"; do

@@ -141,15 +141,18 @@ The reviewers also recomputed the macro area and the outline, the input and outp
 cycle counts per cell, the four-cycle loop, the rounding points, the window size,
 the cells per window column and the pin counts on both edges, and found them right.
 
-Functional ECO of release 1.3
------------------------------
+STATUS.SATURATED
+----------------
 
-Release 1.3 adds ``STATUS.SATURATED`` to the layout of release 1.2 as a functional
-ECO. Its plan was reviewed in the same way by an engineer who had no part in it,
+``STATUS.SATURATED`` was first planned as a functional ECO on the layout of release
+1.2. That plan was reviewed in the same way by an engineer who had no part in it,
 against the requirements, the released design and the sign-off command's notes on
-its frozen, equiv and rtl checks. Findings E1 to E5 were taken into the plan as
-below. The last column lists the test or run that covers each finding. This table
-does not record their results, which belong in the run records.
+its frozen, equiv and rtl checks, and findings E1 to E5 were taken into it. The ECO
+was built and run at commit cbe2e7c (``eco/``, runs/saturated_eco.rst). The block
+was then laid out again from RTL that holds the bit, so E2 to E5, which concern the
+ECO on the released layout, are covered only at that commit. The last column lists
+the test or run that covers each finding. This table does not record their results,
+which belong in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +184,9 @@ does not record their results, which belong in the run records.
      - high
      - Every cell of the start database stays locked, resized ones included. A
        cell is resized only where the new cell fits in place, and a buffer is
-       added otherwise. A cell that has to move is named under ``except`` with
-       its reason.
+       added otherwise.
      - The frozen check's placement item and its cells_moved figure on the ECO
-       database.
+       database, at commit cbe2e7c.
    * - E3
      - The scan shift simulation reads the chain report of the stitching stage,
        which does not list the ECO's new scan flops. A new flop on chain 0 or 1,
@@ -192,29 +194,27 @@ does not record their results, which belong in the run records.
      - medium
      - The ECO writes a chain report of its own, and the simulation reads it.
        New flops go only onto chains of 273 flops.
-     - The scan shift simulation on the ECO database with the ECO's chain report.
+     - The scan shift simulation on the ECO database with the ECO's chain
+       report, at commit cbe2e7c.
    * - E4
      - With the ECO writing into the stage folders of the base, the base's hash
        listing differs from that of release 1.2, and the ECO's result overwrites
        the start database of the frozen check.
      - medium
-     - The ECO writes into stage folders of its own. The base's listing, views
-       included, is compared with that of release 1.2.
-     - The base's stage hashes of a clean build (``runs/stage_hashes.sh``)
-       against runs/release_1_2_hashes.txt.
+     - The ECO writes into stage folders of its own.
+     - The base's stage hashes against runs/release_1_2_hashes.txt, at commit
+       cbe2e7c.
    * - E5
      - With the change made in ``rtl/`` and in the released configuration, the
        equiv and rtl checks fail on the released database, and its rebuild rests
-       on a reverse patch. The requirements keep the frozen RTL and scripts and
-       put a change in a patch in ``eco/`` with a configuration of its own.
+       on a reverse patch.
      - high
-     - ``rtl/``, the testbench and ``signoff/fansipan_vaa.toml`` stay as
-       released. ``eco/`` holds the patches, which make applies to copies in the
-       build folder. ``signoff/fansipan_vaa_saturated.toml`` has its own locked
-       limits of the same content, a ``[frozen]`` table, and a netlist
-       (``files.synth``) and design file of its own.
-     - Both configurations signed off from one clean ``make signoff``, with the
-       released one still passing the rebuilt check on its committed views.
+     - For the ECO, ``rtl/`` stayed as released and ``eco/`` held the change as
+       patches with a configuration of its own. The new layout no longer has
+       this case: the change is in ``rtl/``, every stage is built from it, and
+       release 1.2 rebuilds from its own commit.
+     - At commit cbe2e7c, both configurations. Now the equiv and rtl checks of
+       ``signoff/fansipan_vaa.toml`` on the new synthesis.
 
 The review also raised smaller points, which the plan takes in: the order of the
 release steps (``--record`` and its commit before ``--release``), the IR margin of

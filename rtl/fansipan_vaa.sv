@@ -69,6 +69,12 @@ module fansipan_vaa
   logic                           short_cell_event;
   logic                           long_cell_event;
   logic                           fragment_event;
+  logic                           ingress_saturated;
+  logic                           fill_saturated;
+  logic                           predict_saturated;
+  logic                           saturation_event;
+
+  assign saturation_event = ingress_saturated | fill_saturated | predict_saturated;
 
   // Table buses
   logic                           channel_ce;
@@ -112,6 +118,7 @@ module fansipan_vaa
     .short_cell_event(short_cell_event),
     .long_cell_event (long_cell_event),
     .fragment_event  (fragment_event),
+    .saturation_event(saturation_event),
     .channel_ce      (channel_ce),
     .channel_we      (channel_we),
     .channel_addr    (channel_addr),
@@ -170,6 +177,7 @@ module fansipan_vaa
     .short_cell_event(short_cell_event),
     .long_cell_event (long_cell_event),
     .fragment_event  (fragment_event),
+    .saturation_event(ingress_saturated),
     .ingress_idle    (ingress_idle)
   );
 
@@ -208,6 +216,7 @@ module fansipan_vaa
   logic                                         beat_reserve;
   logic                                         sum_valid;
   logic [SAMPLE_WIDTH-1:0]                      sum_data;
+  logic                                         sum_clip;
   logic                                         fill_enable;
   logic [WINDOW_SLOT_WIDTH-1:0]                 fill_slot;
   logic [SAMPLE_WIDTH-1:0]                      fill_data;
@@ -236,6 +245,7 @@ module fansipan_vaa
     .beat_reserve   (beat_reserve),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
+    .sum_clip       (sum_clip),
     .reader_idle    (reader_idle)
   );
 
@@ -251,6 +261,7 @@ module fansipan_vaa
     .gap_rdata      (gap_rdata),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
+    .sum_clip       (sum_clip),
     .predictor_ready(predictor_ready),
     .fill_enable    (fill_enable),
     .fill_slot      (fill_slot),
@@ -263,6 +274,8 @@ module fansipan_vaa
     .drain_slot     (drain_slot),
     .drain_valid    (drain_valid),
     .drain_position (drain_position),
+    .fill_saturated (fill_saturated),
+    .predict_saturated(predict_saturated),
     .predictor_idle (predictor_idle)
   );
 

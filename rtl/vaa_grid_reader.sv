@@ -23,6 +23,7 @@ module vaa_grid_reader
 
   output logic                                                 sum_valid,
   output logic [SAMPLE_WIDTH-1:0]                              sum_data,
+  output logic                                                 sum_clip,
 
   output logic                                                 reader_idle
 );
@@ -103,6 +104,14 @@ module vaa_grid_reader
       return {1'b0, {(COMPONENT_WIDTH - 1){1'b1}}};
   endfunction
 
+  function automatic logic sum_overflow(input logic [COMPONENT_WIDTH-1:0] first,
+                                        input logic [COMPONENT_WIDTH-1:0] second,
+                                        input logic [COMPONENT_WIDTH-1:0] third);
+    logic [COMPONENT_WIDTH+1:0] total;
+    total = (COMPONENT_WIDTH + 2)'($signed(first)) + (COMPONENT_WIDTH + 2)'($signed(second)) + (COMPONENT_WIDTH + 2)'($signed(third));
+    return (total[COMPONENT_WIDTH+1:COMPONENT_WIDTH-1] != '0) & (total[COMPONENT_WIDTH+1:COMPONENT_WIDTH-1] != '1);
+  endfunction
+
   logic sum_clock;
 
   vaa_clock_gate sum_gate (
@@ -115,6 +124,8 @@ module vaa_grid_reader
   always_ff @(posedge sum_clock) begin
     sum_data[15:0] <= sum_saturate(plane_sample[0][15:0], plane_sample[1][15:0], plane_sample[2][15:0]);
     sum_data[31:16] <= sum_saturate(plane_sample[0][31:16], plane_sample[1][31:16], plane_sample[2][31:16]);
+    sum_clip <= sum_overflow(plane_sample[0][15:0], plane_sample[1][15:0], plane_sample[2][15:0])
+              | sum_overflow(plane_sample[0][31:16], plane_sample[1][31:16], plane_sample[2][31:16]);
   end
 
   assign reader_idle = ~(active | read_pending | plane_valid | sum_valid);

@@ -42,6 +42,7 @@ module vaa_ingress
   output logic                           short_cell_event,
   output logic                           long_cell_event,
   output logic                           fragment_event,
+  output logic                           saturation_event,
   output logic                           ingress_idle
 );
 
@@ -57,6 +58,12 @@ module vaa_ingress
     if (overflow)
       return {shifted[17], {15{~shifted[17]}}};
     return shifted[15:0];
+  endfunction
+
+  function automatic logic round_overflow(input logic [32:0] value);
+    logic [17:0] shifted;
+    shifted = 18'((value + 33'd16384) >> 15);
+    return shifted[17:15] != {3{shifted[15]}};
   endfunction
 
   // Stream handshake
@@ -403,6 +410,7 @@ module vaa_ingress
   logic [PLANE_WIDTH-1:0]    stage7_plane;
   logic                      stage7_last;
   logic                      stage7_discard;
+  logic                      stage7_clip;
 
   assign rotated_real_sum = 33'($signed(stage6_real_cos)) - 33'($signed(stage6_imag_sin));
   assign rotated_imag_sum = 33'($signed(stage6_real_sin)) + 33'($signed(stage6_imag_cos));
@@ -410,6 +418,7 @@ module vaa_ingress
   always_ff @(posedge stage7_clock) begin
     stage7_real <= round_saturate(rotated_real_sum);
     stage7_imag <= round_saturate(rotated_imag_sum);
+    stage7_clip <= round_overflow(rotated_real_sum) | round_overflow(rotated_imag_sum);
     stage7_gain <= stage6_gain;
     stage7_position <= stage6_position;
     stage7_plane <= stage6_plane;
@@ -424,6 +433,7 @@ module vaa_ingress
   logic [PLANE_WIDTH-1:0]    stage8_plane;
   logic                      stage8_last;
   logic                      stage8_discard;
+  logic                      stage8_clip;
 
   always_ff @(posedge stage8_clock) begin
     stage8_real_product <= 32'($signed(stage7_real) * $signed(stage7_gain));
@@ -432,15 +442,39 @@ module vaa_ingress
     stage8_plane <= stage7_plane;
     stage8_last <= stage7_last;
     stage8_discard <= stage7_discard;
+    stage8_clip <= stage7_clip;
   end
 
   // Stage 9: gain rounded and saturated, write to the grid writer
+  logic write_clip;
+
   always_ff @(posedge stage9_clock) begin
     write_data <= {round_saturate(33'($signed(stage8_imag_product))), round_saturate(33'($signed(stage8_real_product)))};
     write_position <= stage8_position;
     write_plane <= stage8_plane;
     write_last <= stage8_last;
     write_discard <= stage8_discard;
+    write_clip <= stage8_clip | round_overflow(33'($signed(stage8_imag_product))) | round_overflow(33'($signed(stage8_real_product)));
+  end
+
+  // Saturation of a cell
+  // A clip counts only once its cell is handed on, because a first cell cut
+  // short is discarded at its last write. Channels on plane 3 are not stored.
+  logic cell_clip;
+  logic channel_clip;
+
+  assign channel_clip = write_clip & (write_plane != 2'd3);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      cell_clip <= 1'b0;
+      saturation_event <= 1'b0;
+    end
+    else begin
+      saturation_event <= write_valid & write_last & ~write_discard & (cell_clip | channel_clip);
+      if (write_valid)
+        cell_clip <= ~write_last & (cell_clip | channel_clip);
+    end
   end
 
 endmodule

@@ -26,6 +26,7 @@ module vaa_predictor
 
   input  logic                               sum_valid,
   input  logic [SAMPLE_WIDTH-1:0]            sum_data,
+  input  logic                               sum_clip,
   output logic                               predictor_ready,
 
   output logic                               fill_enable,
@@ -40,6 +41,9 @@ module vaa_predictor
 
   output logic                               drain_valid,
   output logic [POSITION_WIDTH-1:0]          drain_position,
+
+  output logic                               fill_saturated,
+  output logic                               predict_saturated,
 
   output logic                               predictor_idle
 );
@@ -324,6 +328,12 @@ module vaa_predictor
       return {1'b0, {(COMPONENT_WIDTH - 1){1'b1}}};
   endfunction
 
+  function automatic logic round_overflow(input logic [TOTAL_WIDTH-1:0] total);
+    logic [TOTAL_WIDTH-ROUND_SHIFT-1:0] rounded;
+    rounded = total[TOTAL_WIDTH-1:ROUND_SHIFT];
+    return (rounded[TOTAL_WIDTH-ROUND_SHIFT-1:COMPONENT_WIDTH-1] != '0) & (rounded[TOTAL_WIDTH-ROUND_SHIFT-1:COMPONENT_WIDTH-1] != '1);
+  endfunction
+
   logic [TOTAL_WIDTH-1:0] real_total;
   logic [TOTAL_WIDTH-1:0] imag_total;
 
@@ -348,10 +358,25 @@ module vaa_predictor
     .gated_clock(store_clock)
   );
 
+  logic predict_clip;
+
   always_ff @(posedge store_clock) begin
     predict_data <= {round_saturate(imag_total), round_saturate(real_total)};
     predict_slot <= total_target;
+    predict_clip <= round_overflow(imag_total) | round_overflow(real_total);
   end
+
+  // Saturation events
+  // A plane sum at a gap position is replaced by its prediction, so it
+  // reaches no grid and is not counted.
+  always_ff @(posedge clock) begin
+    if (reset)
+      fill_saturated <= 1'b0;
+    else
+      fill_saturated <= sum_valid & sum_clip & ~match;
+  end
+
+  assign predict_saturated = predict_enable & predict_clip;
 
   // Stage valids; a position's drain read follows its last possible write
   always_ff @(posedge clock) begin

@@ -38,6 +38,7 @@ module vaa_register_port
   input  logic                           short_cell_event,
   input  logic                           long_cell_event,
   input  logic                           fragment_event,
+  input  logic                           saturation_event,
 
   // Table buses
   output logic                           channel_ce,
@@ -267,10 +268,13 @@ module vaa_register_port
   logic [3:0] sticky_clear;
   logic [3:0] sticky_set;
   logic       busy_access_event;
+  logic       saturated;
+  logic       saturated_clear;
 
   assign busy_access_event = perform & guarded & ~idle_state;
   assign sticky_clear = (register_write & status_address) ? access_data[11:8] : 4'd0;
   assign sticky_set = {fragment_event, busy_access_event, long_cell_event, short_cell_event};
+  assign saturated_clear = register_write & status_address & access_data[12];
 
   always_ff @(posedge clock) begin
     all_idle <= ingress_idle & writer_idle & reader_idle & predictor_idle & packer_idle;
@@ -281,6 +285,7 @@ module vaa_register_port
       control_enable <= 1'b0;
       control_state <= CONTROL_IDLE;
       sticky_status <= '0;
+      saturated <= 1'b0;
       gap_count <= '0;
     end
     else begin
@@ -289,6 +294,7 @@ module vaa_register_port
       if (register_write & gap_count_address & idle_state)
         gap_count <= (access_data > 32'(GAP_COUNT_MAX)) ? 7'(GAP_COUNT_MAX) : access_data[6:0];
       sticky_status <= (sticky_status & ~sticky_clear) | sticky_set;
+      saturated <= (saturated & ~saturated_clear) | saturation_event;
       case (control_state)
         CONTROL_IDLE: begin
           if (control_enable)
@@ -320,7 +326,7 @@ module vaa_register_port
   logic [31:0] register_read_data;
   logic [31:0] table_read_data;
 
-  assign status_word = {20'd0, sticky_status, 4'd0, control_state == CONTROL_STOPPING, control_state == CONTROL_RUNNING, control_state == CONTROL_CLEARING, idle_state};
+  assign status_word = {19'd0, saturated, sticky_status, 4'd0, control_state == CONTROL_STOPPING, control_state == CONTROL_RUNNING, control_state == CONTROL_CLEARING, idle_state};
 
   always_comb begin
     register_read_data = '0;

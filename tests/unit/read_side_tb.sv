@@ -35,6 +35,9 @@ module read_side_tb;
   logic                          beat_reserve;
   logic                          sum_valid;
   logic [31:0]                   sum_data;
+  logic                          sum_clip;
+  logic                          fill_saturated;
+  logic                          predict_saturated;
   logic                          fill_enable;
   logic [SLOT_BITS-1:0]          fill_slot;
   logic [31:0]                   fill_data;
@@ -71,6 +74,7 @@ module read_side_tb;
     .beat_reserve   (beat_reserve),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
+    .sum_clip       (sum_clip),
     .reader_idle    (reader_idle)
   );
 
@@ -86,6 +90,7 @@ module read_side_tb;
     .gap_rdata      (gap_rdata),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
+    .sum_clip       (sum_clip),
     .predictor_ready(predictor_ready),
     .fill_enable    (fill_enable),
     .fill_slot      (fill_slot),
@@ -98,6 +103,8 @@ module read_side_tb;
     .drain_slot     (drain_slot),
     .drain_valid    (drain_valid),
     .drain_position (drain_position),
+    .fill_saturated (fill_saturated),
+    .predict_saturated(predict_saturated),
     .predictor_idle (predictor_idle)
   );
 
@@ -175,10 +182,16 @@ module read_side_tb;
     return saturate16((value + 256) >>> 9);
   endfunction
 
+  function automatic bit outside16(input longint value);
+    return (value > 32767) || (value < -32768);
+  endfunction
+
   // Reference model of one cell
   logic [31:0]  plane_word [2][3][256];
   logic [31:0]  cell_sum [256];
   logic [31:0]  cell_value [256];
+  bit           cell_sum_clip [256];
+  bit           cell_predict_clip [256];
   bit           cell_gap [256];
   int           cell_entry [256];
 
@@ -194,6 +207,8 @@ module read_side_tb;
         imag_sum += longint'($signed(plane_word[bank][plane][position][31:16]));
       end
       cell_sum[position] = {saturate16(imag_sum), saturate16(real_sum)};
+      cell_sum_clip[position] = outside16(real_sum) || outside16(imag_sum);
+      cell_predict_clip[position] = 1'b0;
     end
     index = 0;
     for (int position = 0; position < 256; position++) begin
@@ -237,6 +252,7 @@ module read_side_tb;
           imag_total += coefficient_real * tap_imag + coefficient_imag * tap_real;
         end
         cell_value[position] = {round_saturate9(imag_total), round_saturate9(real_total)};
+        cell_predict_clip[position] = outside16((real_total + 256) >>> 9) || outside16((imag_total + 256) >>> 9);
       end
     end
   endtask
@@ -245,6 +261,8 @@ module read_side_tb;
   logic [64:0]  expected_beats [$];
   logic [31:0]  expected_values [$];
   logic [31:0]  expected_sums [$];
+  bit           expected_sum_clips [$];
+  bit           expected_predict_clips [$];
   bit           expected_gaps [$];
   logic [127:0] expected_entries [$];
   int           gaps_expected = 0;
@@ -255,6 +273,8 @@ module read_side_tb;
     for (int position = 0; position < 256; position++) begin
       expected_values.push_back(cell_value[position]);
       expected_sums.push_back(cell_sum[position]);
+      expected_sum_clips.push_back(cell_sum_clip[position]);
+      expected_predict_clips.push_back(cell_predict_clip[position]);
       expected_gaps.push_back(cell_gap[position]);
       expected_entries.push_back(cell_gap[position] ? table_image[cell_entry[position]] : 128'd0);
       if (cell_gap[position])
@@ -280,7 +300,7 @@ module read_side_tb;
         logic [15:0] imag_part;
         real_part = 16'($signed($urandom_range(24000)) - 12000);
         imag_part = 16'($signed($urandom_range(24000)) - 12000);
-        if ((position >= 146) && (position <= 149)) begin
+        if ((position == 0) || ((position >= 146) && (position <= 150))) begin
           real_part = 16'h7fff;
           imag_part = 16'h7fff;
         end
@@ -364,6 +384,8 @@ module read_side_tb;
   int           monitor_position = 0;
   logic [31:0]  monitor_value [256];
   logic [31:0]  monitor_sum [256];
+  bit           monitor_sum_clip [256];
+  bit           monitor_predict_clip [256];
   bit           monitor_gap [256];
   logic [127:0] monitor_entry [256];
 
@@ -373,6 +395,11 @@ module read_side_tb;
   int           write_position [$];
   longint       write_read_cycle [$];
   logic [31:0]  write_expected [$];
+  bit           write_clip [$];
+  bit           fill_clip_expected = 1'b0;
+  int           fill_clips = 0;
+  int           gap_sum_clips = 0;
+  int           predict_clips = 0;
   int           loop_max = 0;
   int           loops_measured = 0;
   int           predictions_seen = 0;
@@ -393,6 +420,8 @@ module read_side_tb;
       write_position.delete();
       write_read_cycle.delete();
       write_expected.delete();
+      write_clip.delete();
+      fill_clip_expected = 1'b0;
     end
     else begin
       // Tap read of the oldest gap that has not been read yet
@@ -428,6 +457,7 @@ module read_side_tb;
           write_position.push_back(position);
           write_read_cycle.push_back(any_valid ? cycle : -1);
           write_expected.push_back(read_expected[0]);
+          write_clip.push_back(monitor_predict_clip[position]);
           void'(read_position.pop_front());
           void'(read_arrival.pop_front());
           void'(read_expected.pop_front());
@@ -435,6 +465,15 @@ module read_side_tb;
         else if (cycle > read_arrival[0] + 4)
           fail($sformatf("gap %0d taps not presented", position));
       end
+
+      // A prediction that clips counts, and only as it is written
+      if (!predict_enable && predict_saturated !== 1'b0)
+        fail("predict_saturated without a prediction write");
+
+      // A plane sum that clips counts in the next cycle unless its position is a gap
+      if (fill_saturated !== fill_clip_expected)
+        fail($sformatf("fill_saturated is %b, expected %b", fill_saturated, fill_clip_expected));
+      fill_clip_expected = 1'b0;
 
       // Window write of a prediction
       if (predict_enable) begin
@@ -449,6 +488,10 @@ module read_side_tb;
             fail($sformatf("gap %0d written to slot %0d", position, predict_slot));
           if (predict_data !== write_expected.pop_front())
             fail($sformatf("gap %0d predicted %h", position, predict_data));
+          if (predict_saturated !== write_clip[0])
+            fail($sformatf("gap %0d: predict_saturated is %b, expected %b", position, predict_saturated, write_clip[0]));
+          if (write_clip.pop_front())
+            predict_clips++;
           if (read_cycle >= 0) begin
             int loop;
             loop = int'(cycle - read_cycle) + 1;
@@ -468,12 +511,21 @@ module read_side_tb;
           for (int position = 0; position < 256; position++) begin
             monitor_value[position] = expected_values.pop_front();
             monitor_sum[position] = expected_sums.pop_front();
+            monitor_sum_clip[position] = expected_sum_clips.pop_front();
+            monitor_predict_clip[position] = expected_predict_clips.pop_front();
             monitor_gap[position] = expected_gaps.pop_front();
             monitor_entry[position] = expected_entries.pop_front();
           end
         end
         if (sum_data !== monitor_sum[monitor_position])
           fail($sformatf("plane sum at %0d is %h, expected %h", monitor_position, sum_data, monitor_sum[monitor_position]));
+        if (sum_clip !== monitor_sum_clip[monitor_position])
+          fail($sformatf("sum_clip at %0d is %b, expected %b", monitor_position, sum_clip, monitor_sum_clip[monitor_position]));
+        fill_clip_expected = monitor_sum_clip[monitor_position] && !monitor_gap[monitor_position];
+        if (fill_clip_expected)
+          fill_clips++;
+        if (monitor_sum_clip[monitor_position] && monitor_gap[monitor_position])
+          gap_sum_clips++;
         if (monitor_gap[monitor_position]) begin
           read_position.push_back(monitor_position);
           read_arrival.push_back(cycle);
@@ -697,6 +749,8 @@ module read_side_tb;
     expected_beats.delete();
     expected_values.delete();
     expected_sums.delete();
+    expected_sum_clips.delete();
+    expected_predict_clips.delete();
     expected_gaps.delete();
     expected_entries.delete();
     cells_to_load = cells_loaded;
@@ -717,6 +771,11 @@ module read_side_tb;
 
     if (predictions_seen < 60 || distance4_taps_on_gaps < 10 || loops_measured < 60)
       fail($sformatf("coverage too low: %0d predictions, %0d distance-4 taps on gaps", predictions_seen, distance4_taps_on_gaps));
+    if (fill_clips == 0 || gap_sum_clips == 0 || predict_clips == 0 || predict_clips == predictions_seen)
+      fail($sformatf("saturation coverage too low: %0d plane sums, %0d plane sums at gaps and %0d of %0d predictions clip",
+                     fill_clips, gap_sum_clips, predict_clips, predictions_seen));
+    $display("read_side_tb: %0d plane sums clip and count, %0d clip at gaps, %0d of %0d predictions clip",
+             fill_clips, gap_sum_clips, predict_clips, predictions_seen);
     $display("read_side_tb: %0d beats and %0d grids checked, %0d predictions, %0d taps of distance 4 or more on gaps",
              beats_checked, grids_checked, predictions_seen, distance4_taps_on_gaps);
     $display("read_side_tb: loop from tap read to window write at most %0d cycles (%0d measured)", loop_max, loops_measured);

@@ -47,6 +47,7 @@ module register_port_tb;
   logic         short_cell_event;
   logic         long_cell_event;
   logic         fragment_event;
+  logic         saturation_event;
   logic         channel_ce;
   logic         channel_we;
   logic [7:0]   channel_addr;
@@ -88,6 +89,7 @@ module register_port_tb;
     .short_cell_event(short_cell_event),
     .long_cell_event (long_cell_event),
     .fragment_event  (fragment_event),
+    .saturation_event(saturation_event),
     .channel_ce      (channel_ce),
     .channel_we      (channel_we),
     .channel_addr    (channel_addr),
@@ -293,6 +295,45 @@ module register_port_tb;
     end
   end
 
+  // SATURATED events: a plain pulse, or one placed a number of cycles from the
+  // cycle that performs the next STATUS write (0 is that cycle). The write is
+  // performed at the second rising edge after access_start is seen.
+  logic saturation_pulse = 1'b0;
+  logic saturation_placed = 1'b0;
+  bit   saturation_armed = 1'b0;
+  int   saturation_offset = 0;
+  int   saturation_same_cycle = 0;
+
+  assign saturation_event = saturation_pulse | saturation_placed;
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      saturation_placed = 1'b0;
+      if (saturation_armed && !reset && dut.access_start && dut.held_write && dut.held_address == 16'h0001) begin
+        saturation_armed = 1'b0;
+        repeat (saturation_offset + 1) @(negedge core_clk);
+        saturation_placed = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (saturation_placed && saturation_offset == 0) begin
+      if (dut.perform && dut.access_write && dut.access_address == 16'h0001)
+        saturation_same_cycle++;
+      else
+        fail("SATURATED event not placed in the cycle of its STATUS write");
+    end
+  end
+
+  task automatic pulse_saturation();
+    @(negedge core_clk);
+    saturation_pulse = 1'b1;
+    @(negedge core_clk);
+    saturation_pulse = 1'b0;
+  endtask
+
   task automatic pulse_event(input int which);
     @(negedge core_clk);
     long_cell_event = (which == 1);
@@ -427,6 +468,38 @@ module register_port_tb;
     expect_read(16'h0001, 32'h0000_0104, "STATUS with SHORT_CELL raised while it was cleared");
     write_register(16'h0001, 32'h0000_0100);
 
+    // SATURATED: set by its event, cleared only by a write 1 to bit 12
+    pulse_saturation();
+    expect_read(16'h0001, 32'h0000_1004, "STATUS with SATURATED");
+    write_register(16'h0001, 32'hffff_efff);
+    expect_read(16'h0001, 32'h0000_1004, "SATURATED after a write 1 to every other bit");
+    pulse_event(1);
+    write_register(16'h0001, 32'h0000_1000);
+    expect_read(16'h0001, 32'h0000_0204, "SATURATED cleared, LONG_CELL kept");
+    write_register(16'h0001, 32'h0000_0200);
+
+    // Event one cycle before, in, and after the cycle of its write 1 to clear
+    for (int offset = -1; offset <= 2; offset++) begin
+      saturation_offset = offset;
+      saturation_armed = 1'b1;
+      write_register(16'h0001, 32'h0000_1000);
+      if (saturation_armed)
+        fail("SATURATED event was not raised with the STATUS write");
+      expect_read(16'h0001, (offset >= 0) ? 32'h0000_1004 : 32'h0000_0004,
+                  $sformatf("SATURATED with its event %0d cycles from its clear", offset));
+      write_register(16'h0001, 32'h0000_1000);
+      expect_read(16'h0001, 32'h0000_0004, "SATURATED cleared after the sweep step");
+    end
+    if (saturation_same_cycle != 1)
+      fail($sformatf("%0d SATURATED events in the cycle of their clear, expected 1", saturation_same_cycle));
+
+    // Event in the cycle of a write 1 to another bit
+    saturation_offset = 0;
+    saturation_armed = 1'b1;
+    write_register(16'h0001, 32'h0000_0f00);
+    expect_read(16'h0001, 32'h0000_1004, "SATURATED set in the cycle of a clear of bits 11:8");
+    write_register(16'h0001, 32'h0000_1000);
+
     // Disable: STOPPING until everything is idle; re-enabling waits for IDLE
     reader_idle = 1'b0;
     write_register(16'h0000, 32'h0000_0000);
@@ -456,6 +529,10 @@ module register_port_tb;
     expect_read(16'h2000 + 16'd32, 32'h0000_5000, "gap staging 0 after busy writes");
     expect_read(16'h2000 + 16'd33, 32'h0000_7001, "gap staging 1 after busy writes");
 
+    // SATURATED is cleared by the core reset below
+    pulse_saturation();
+    expect_read(16'h0001, 32'h0000_1001, "SATURATED set in IDLE");
+
     // Core reset while an acknowledged commit still holds its request: the
     // commit is not repeated, so word 0 keeps the staging value from before
     write_register(16'h1000 + 16'd2 * 16'd9, 32'h5555_0009);
@@ -475,6 +552,7 @@ module register_port_tb;
     expect_read(16'h1000 + 16'd18, 32'h5555_0009, "channel 9 word 0 after core reset");
     expect_read(16'h1000 + 16'd19, 32'h6666_0009, "channel 9 word 1 after core reset");
     expect_read(16'h0002, 32'd0, "GAP_COUNT after core reset");
+    expect_read(16'h0001, 32'h0000_0001, "SATURATED after core reset");
     write_register(16'h1000 + 16'd2 * 16'd10 + 16'd1, 32'h7777_000a);
     expect_read(16'h1000 + 16'd20, 32'd0, "channel staging cleared by core reset");
 
@@ -517,7 +595,8 @@ module register_port_tb;
     join
 
     // cfg reset: an access in flight is dropped, cfg_ack and cfg_rdata clear,
-    // and the core registers keep their values
+    // and the core registers keep their values, SATURATED among them
+    pulse_saturation();
     write_register(16'h0002, 32'd12);
     expect_read(16'h3003, 32'h5a00_0000 + 32'(3 * 32'h0101_0101), "cos/sin 3 before cfg reset");
     hold_cycles = 40;
@@ -563,6 +642,7 @@ module register_port_tb;
     host_access(1'b0, 16'h0002, 32'd0, value);
     if (value != 32'd12 && value != 32'd33)
       fail($sformatf("GAP_COUNT %0d after a write cut by cfg reset", value));
+    expect_read(16'h0001, 32'h0000_1001, "SATURATED after cfg resets");
 
     $display("register port: %0d table accesses outside IDLE", table_accesses_outside_idle);
     if (errors == 0)

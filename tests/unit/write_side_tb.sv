@@ -37,6 +37,7 @@ module write_side_tb;
   logic        short_cell_event;
   logic        long_cell_event;
   logic        fragment_event;
+  logic        saturation_event;
   logic        ingress_idle;
 
   logic        clear_request;
@@ -80,6 +81,7 @@ module write_side_tb;
     .short_cell_event(short_cell_event),
     .long_cell_event (long_cell_event),
     .fragment_event  (fragment_event),
+    .saturation_event(saturation_event),
     .ingress_idle    (ingress_idle)
   );
 
@@ -154,6 +156,42 @@ module write_side_tb;
     return {result_imag[15:0], result_real[15:0]};
   endfunction
 
+  // A rotation or gain result outside 16 bits before it is clamped
+  function automatic bit rounds_out(input longint value);
+    longint shifted;
+    shifted = (value + 64'sd16384) >>> 15;
+    return (shifted > 32767) || (shifted < -32768);
+  endfunction
+
+  function automatic bit reference_clip(input logic [31:0] sample, input logic [6:0] bin, input logic [63:0] entry);
+    longint signed_bin;
+    longint phase;
+    longint xr;
+    longint xi;
+    longint cosine;
+    longint sine;
+    longint gain;
+    longint real_sum;
+    longint imag_sum;
+    logic [31:0] table_word;
+    signed_bin = (bin >= 64) ? longint'(bin) - 128 : longint'(bin);
+    phase = (signed_bin * longint'(entry[15:0]) + longint'(entry[31:16])) & 64'hffff;
+    table_word = cossin_entry[phase[15:8]];
+    xr = longint'($signed(sample[15:0]));
+    xi = longint'($signed(sample[31:16]));
+    cosine = longint'($signed(table_word[15:0]));
+    sine = longint'($signed(table_word[31:16]));
+    gain = longint'($signed(entry[47:32]));
+    real_sum = xr * cosine - xi * sine;
+    imag_sum = xr * sine + xi * cosine;
+    return rounds_out(real_sum) || rounds_out(imag_sum)
+        || rounds_out(round_sat(real_sum) * gain) || rounds_out(round_sat(imag_sum) * gain);
+  endfunction
+
+  // Whether each cell handed on clipped in a stored channel, in cell order
+  bit expected_clip [$];
+  int clip_cells = 0;
+
   // Plane model and the expected grids, in the order the reader takes them
   logic [31:0] model_plane [2][3][256];
   logic [31:0] expected_grid [32][3][256];
@@ -163,13 +201,20 @@ module write_side_tb;
   int          model_bank = 0;
 
   task automatic model_write_cell(input logic [31:0] samples [192], input logic [6:0] beat_bins [96], input bit discard);
+    bit clip;
+    clip = 1'b0;
     for (int channel = 0; channel < 192; channel++) begin
       logic [63:0] entry;
       entry = channel_entry[channel];
-      if (entry[57:56] != 2'd3)
+      if (entry[57:56] != 2'd3) begin
         model_plane[model_bank][entry[57:56]][entry[55:48]] = reference_channel(samples[channel], beat_bins[channel / 2], entry);
+        clip |= reference_clip(samples[channel], beat_bins[channel / 2], entry);
+      end
     end
     if (!discard) begin
+      expected_clip.push_back(clip);
+      if (clip)
+        clip_cells++;
       expected_grid[grids_expected] = model_plane[model_bank];
       expected_bank[grids_expected] = model_bank;
       grids_expected++;
@@ -192,6 +237,12 @@ module write_side_tb;
   // Sends a cell of beat_total beats, tlast on beat last_beat (1-based, 0 for none),
   // and updates the model as the specification says the block must.
   logic [31:0] stimulus_sample [192];
+
+  // Samples of at most 4000 a component, which no rotation or gain can clip
+  task automatic quiet_stimulus();
+    for (int channel = 0; channel < 192; channel++)
+      stimulus_sample[channel] = {16'(int'($urandom_range(8000)) - 4000), 16'(int'($urandom_range(8000)) - 4000)};
+  endtask
 
   task automatic send_cell(input int beat_total, input int last_beat, input logic [6:0] bin, input int idle_chance, input bit fragment);
     logic [31:0] samples [192];
@@ -279,6 +330,9 @@ module write_side_tb;
   int discard_writes = 0;
   int complete_cycle = -10;
   int complete_bank = 0;
+  int saturation_events = 0;
+  bit handoff = 1'b0;
+  bit handoff_clip = 1'b0;
   int latency_probe_cycle = -1;
   int measured_latency = -1;
   bit probe_armed = 1'b0;
@@ -303,6 +357,26 @@ module write_side_tb;
       fragment_events++;
     if (!reset && write_valid && write_last && write_discard)
       discard_writes++;
+
+    // Saturation is reported in the cycle after a cell's last write, and
+    // never for a discarded fragment
+    if (!reset && saturation_event) begin
+      saturation_events++;
+      if (!handoff)
+        fail("saturation_event outside the cycle after a cell's last write");
+      else if (!handoff_clip)
+        fail("saturation_event for a cell whose stored channels did not clip");
+    end
+    else if (!reset && handoff && handoff_clip)
+      fail("no saturation_event after the last write of a cell that clipped");
+    handoff = 1'b0;
+    if (!reset && write_valid && write_last && !write_discard) begin
+      handoff = 1'b1;
+      if (expected_clip.size() == 0)
+        fail("last write of a cell that the model did not hand on");
+      else
+        handoff_clip = expected_clip.pop_front();
+    end
     if (write_valid && latency_probe_cycle > 0 && measured_latency < 0)
       measured_latency = cycle - latency_probe_cycle;
     if (complete_cycle == cycle - 1 && !bank_full[complete_bank] && !reset)
@@ -379,6 +453,8 @@ module write_side_tb;
     model_bank = 0;
     reader_bank = 0;
     grids_expected = grids_checked;
+    expected_clip.delete();
+    handoff = 1'b0;
   endtask
 
   task automatic wait_drained();
@@ -419,6 +495,7 @@ module write_side_tb;
     int          position;
     int          plane;
     bit          used [256];
+    int          events_before;
 
     reset = 1'b1;
     s_axis_tvalid = 1'b0;
@@ -468,8 +545,9 @@ module write_side_tb;
     // cos 0.25, sin -0.5, gain -1 on (-3, 5) gives (-2, -3).
     channel_entry[2] = {6'd0, 2'd2, 8'd200, 16'h8000, 16'h0100, 16'h0200};
     cossin_entry[8'hff] = {16'hc000, 16'h2000};
-    // Channel 3: plane code 3 on a position that nothing else uses
-    channel_entry[3] = {6'd0, 2'd3, 8'd201, 16'h7fff, 16'h0000, 16'h0000};
+    // Channel 3: plane code 3 on a position that nothing else uses, with the
+    // phase of channel 1 so that the same sample clips it
+    channel_entry[3] = {6'd0, 2'd3, 8'd201, 16'h7fff, 16'h8000, 16'h0000};
     for (int index = 4; index < 192; index++) begin
       if (channel_entry[index][55:48] == 8'd200 || channel_entry[index][55:48] == 8'd201)
         channel_entry[index][55:48] = 8'd202;
@@ -571,14 +649,54 @@ module write_side_tb;
     send_cell(97, 97, 7'd101, 10, 1'b0);
     wait_drained();
 
-    if (short_events != 1)
-      fail($sformatf("%0d short cell events, expected 1", short_events));
+    // Saturation: quiet cells clip nowhere, then one clipping channel alone,
+    // the same sample on plane code 3 and in a short cell
+    events_before = saturation_events;
+    quiet_stimulus();
+    send_cell(96, 96, 7'd44, 10, 1'b0);
+    quiet_stimulus();
+    stimulus_sample[1] = {16'h7fff, 16'h8000};
+    send_cell(96, 96, 7'd45, 10, 1'b0);
+    quiet_stimulus();
+    stimulus_sample[3] = {16'h7fff, 16'h8000};
+    send_cell(96, 96, 7'd46, 0, 1'b0);
+    quiet_stimulus();
+    stimulus_sample[1] = {16'h7fff, 16'h8000};
+    send_cell(40, 40, 7'd47, 0, 1'b0);
+    wait_drained();
+    if (saturation_events - events_before != 2)
+      fail($sformatf("%0d saturation events from the quiet cells, expected 2", saturation_events - events_before));
+
+    // The same clip in a fragment, then in a full first cell
+    events_before = saturation_events;
+    apply_reset();
+    clear_planes();
+    input_enable = 1'b1;
+    quiet_stimulus();
+    stimulus_sample[1] = {16'h7fff, 16'h8000};
+    send_cell(30, 30, 7'd48, 0, 1'b1);
+    repeat (40) @(negedge clock);
+    if (saturation_events != events_before)
+      fail("saturation_event for a discarded fragment");
+
+    apply_reset();
+    clear_planes();
+    input_enable = 1'b1;
+    quiet_stimulus();
+    stimulus_sample[1] = {16'h7fff, 16'h8000};
+    send_cell(96, 96, 7'd48, 0, 1'b0);
+    wait_drained();
+    if (saturation_events != clip_cells || saturation_events < 4)
+      fail($sformatf("%0d saturation events for %0d cells that clipped", saturation_events, clip_cells));
+
+    if (short_events != 2)
+      fail($sformatf("%0d short cell events, expected 2", short_events));
     if (long_events != 3)
       fail($sformatf("%0d long cell events, expected 3", long_events));
-    if (fragment_events != 2)
-      fail($sformatf("%0d fragment events, expected 2", fragment_events));
-    if (grids_checked != 12)
-      fail($sformatf("%0d grids checked, expected 12", grids_checked));
+    if (fragment_events != 3)
+      fail($sformatf("%0d fragment events, expected 3", fragment_events));
+    if (grids_checked != 17)
+      fail($sformatf("%0d grids checked, expected 17", grids_checked));
 
     $display("write side: %0d beats accepted, %0d grids checked, latency %0d cycles", transfer_count, grids_checked, measured_latency);
     if (errors == 0)
