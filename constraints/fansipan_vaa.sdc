@@ -104,9 +104,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $held_request -to [get
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
 # The read data hold register is set a core cycle before the acknowledge
-# rises and held until the request falls, and the cfg_clk side loads it two
-# synchronizer stages after the acknowledge. It is bounded and freed of hold
-# for the same reason.
+# rises and held until the core performs the next access, and the cfg_clk
+# side loads it two synchronizer stages after the acknowledge. It has no
+# reset, so a cfg reset, whose core copy acts before the cfg_clk side's own,
+# leaves it unchanged too. It is bounded and freed of hold for the same
+# reason.
 set read_hold [get_cells $register_port/read_hold*]
 set_max_delay -ignore_clock_latency $crossing_bound -from $read_hold -to [get_clocks cfg_clk]
 set_false_path -hold -from $read_hold -to [get_clocks cfg_clk]

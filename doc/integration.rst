@@ -361,8 +361,10 @@ while ``cfg_rst_n`` is low. After power-up each reset can be applied alone.
    * - ``cfg_rst_n``
      - 8 ``cfg_clk`` cycles (32 ns)
      - Returns both sides of the register handshake to idle. An access in flight
-       is never acknowledged, although the core may already have performed it. The
-       streams keep running.
+       is acknowledged only at the 1st ``cfg_clk`` edge after the pin falls, with
+       its read data, and never from the 2nd, although the core may already have
+       performed it. ``cfg_rdata`` reads 0 from the 3rd edge. The streams keep
+       running.
 
 The ``cfg_rst_n`` minimum is a hard rule. A shorter pulse can let the block repeat
 a register access that had already finished. The host must hold ``cfg_req`` low

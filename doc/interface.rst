@@ -289,7 +289,7 @@ The register port uses a four-phase handshake on ``cfg_clk``.
      - The host raises the next ``cfg_req`` only while ``cfg_ack`` is low.
 
 ``cfg_rdata`` is a ``cfg_clk`` register. It holds its value until the next
-acknowledge, so the host can sample it at any time after ``cfg_ack`` rises. The
+acknowledge or a cfg reset (Resets), so the host can sample it at any time after ``cfg_ack`` rises. The
 block's outputs change only after a rising edge of ``cfg_clk`` and are valid 2.0 ns
 before the next one. The host's inputs must be valid 2.0 ns after a rising edge.
 
@@ -298,8 +298,8 @@ acknowledge into ``cfg_clk``, each through a two-flop synchronizer. Address,
 direction and write data are held in ``cfg_clk`` registers from the request until
 the acknowledge and sampled by the core under its synchronized request. The core
 loads its read-data hold register one cycle before it raises its acknowledge and
-keeps it until the request falls, and the ``cfg_clk`` side captures it under its
-synchronized acknowledge. Read data thus never passes a synchronizer bit by bit, and
+keeps it until it performs the next access, through a cfg reset too, and the
+``cfg_clk`` side captures it under its synchronized acknowledge. Read data thus never passes a synchronizer bit by bit, and
 two reads in a row with different values each return their own value.
 
 The core performs each access in one ``core_clk`` cycle. With the clocks at 250 MHz
@@ -622,7 +622,9 @@ domain's clock after the pin falls, the synchronized reset is asserted at the 2n
 edge, and from there ``s_axis_tready`` and ``m_axis_tvalid`` (core) or ``cfg_ack``
 (cfg) are held low. No transfer completes on that domain's ports from the 3rd edge,
 while transfers at the 1st or 2nd edge may still complete. A cfg reset also clears
-``cfg_rdata`` to 0 at the 3rd ``cfg_clk`` edge. After the pin rises, the synchronized
+``cfg_rdata`` to 0 at the 3rd ``cfg_clk`` edge. At the 1st and 2nd edges
+``cfg_rdata`` holds its last value or takes the value of a read whose acknowledge
+the reset hides, and the choice is free. After the pin rises, the synchronized
 reset is released at the 2nd rising edge, and the ports stay quiet until the logic
 asks again. In ``test_mode`` each synchronized reset follows its pin directly.
 
@@ -725,9 +727,11 @@ Register access during and after a reset
        case a register write is then undone by the reset, or it is performed after
        the reset. The host sees one acknowledge in both cases.
    * - Access in flight when ``cfg_rst_n`` falls
-     - Never acknowledged. The core may already have performed it, so the outcome
-       is free, and a write that was performed stays in effect. The host is assumed
-       to be reset with the port and reads back what it needs.
+     - Acknowledged only at the 1st ``cfg_clk`` edge after the fall, and then a
+       read carries its own read data. From the 2nd edge it is never acknowledged.
+       The core may already have performed an access that is not acknowledged, so
+       the outcome is free, and a write that was performed stays in effect. The
+       host is assumed to be reset with the port and reads back what it needs.
    * - Request after ``cfg_rst_n`` rises
      - ``cfg_req`` must be low when the pin rises. A request raised before the
        synchronized reset is released waits for the release and is then performed

@@ -990,7 +990,12 @@ whether it is normal, short, long, cut by a core reset, or the fragment after on
        it ends.
    * - ``+test=cfg_reset``
      - ``cfg_rst_n`` at its minimum width in mid-traffic and during each phase of
-       an access, and an access in the first cycle after it ends.
+       an access, and an access in the first cycle after it ends. Then the fall of
+       ``cfg_rst_n`` swept in steps of 125 ps across the cycles before a read's
+       acknowledge, at four phases of ``cfg_clk`` against ``core_clk``: an
+       acknowledge at the 1st edge after the fall must carry the read value, and
+       ``cfg_rdata`` may show only its last value or the read value until the 3rd
+       edge clears it.
    * - ``+test=registers``
      - Every register and table word, staging interleaved with commits,
        write-1-to-clear against events, unmapped addresses, table access while

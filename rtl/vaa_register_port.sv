@@ -99,8 +99,8 @@ module vaa_register_port
   end
 
   // The read data hold register is stable from a core cycle before the
-  // acknowledge rises until the request falls, so it is captured here
-  // under the synchronized acknowledge.
+  // acknowledge rises until the core performs the next access, a cfg reset
+  // included, so it is captured here under the synchronized acknowledge.
   vaa_clock_gate rdata_gate (.clock(cfg_clk), .enable(rdata_load | cfg_reset), .test_enable(scan_en), .gated_clock(rdata_clock));
 
   always_ff @(posedge rdata_clock) begin
@@ -347,17 +347,21 @@ module vaa_register_port
   end
 
   always_ff @(posedge clock) begin
-    if (handshake_reset) begin
+    if (handshake_reset)
       table_read_pending <= 1'b0;
-      read_hold <= '0;
-    end
-    else begin
+    else
       table_read_pending <= (channel_ce | gap_ce | cossin_ce) & ~access_write;
-      if (perform)
-        read_hold <= register_read_data;
-      else if (table_read_pending)
-        read_hold <= table_read_data;
-    end
+  end
+
+  // The read data hold register has no reset. The handshake reset acts here
+  // a few ns after cfg_rst_n falls, while the cfg_clk side can still load
+  // cfg_rdata from it up to its own reset's second edge, so a clear would
+  // change the data under that load.
+  always_ff @(posedge clock) begin
+    if (perform)
+      read_hold <= register_read_data;
+    else if (table_read_pending)
+      read_hold <= table_read_data;
   end
 
 endmodule

@@ -75,7 +75,7 @@ reason = "request and acknowledge levels of the four-phase handshake, each throu
 [[crossing]]
 scheme = "qualified"
 from = ["register_port.held_write", "register_port.held_address", "register_port.held_data", "register_port.read_hold"]
-reason = "the held request and the read data are stable for the whole handshake and are loaded under the synchronized request or acknowledge"
+reason = "the held request and the read data are stable for the whole handshake and are loaded under the synchronized request or acknowledge, and the read data, which has no reset, stays unchanged through a cfg reset"
 
 # Resets
 [[crossing]]

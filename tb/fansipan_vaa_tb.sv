@@ -96,10 +96,19 @@ module fansipan_vaa_tb;
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // The register clock starts with an offset so that its edges never meet core_clk edges
+  // The register clock starts with an offset so that its edges never meet core_clk edges.
+  // A run may stretch one low phase by cfg_stretch_ns to move it against core_clk.
+  real cfg_stretch_ns = 0.0;
+
   initial begin
     #(CFG_PHASE_NS);
-    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+    forever begin
+      #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
+      if (!cfg_clk && cfg_stretch_ns > 0.0) begin
+        #(cfg_stretch_ns);
+        cfg_stretch_ns = 0.0;
+      end
+    end
   end
 
   // Errors and end of run
@@ -1171,6 +1180,183 @@ module fansipan_vaa_tb;
     join
   endtask
 
+  // Read in flight when cfg_rst_n falls
+  localparam logic [15:0] SWEPT_READ_ADDRESS = COSSIN_BASE + 16'd7;
+  localparam logic [31:0] SWEPT_READ_VALUE = 32'h5A5A_1234;
+  localparam logic [31:0] EARLIER_READ_VALUE = 32'h0000_0035;
+  localparam int FALL_PHASES = 4;
+  localparam int FALL_POINTS = 88;
+
+  // The lead of 15/16 ns puts every fall 1/16 ns off the 1/8 ns grid, so that
+  // no fall meets an edge of either clock at any of the phases.
+  localparam real FALL_STEP_NS = 0.125;
+  localparam real FALL_LEAD_NS = 0.9375;
+  localparam real FALL_LOW_NS = 33.0;
+  localparam int ACKNOWLEDGED_BEFORE = 0;
+  localparam int ACKNOWLEDGED_FIRST = 1;
+  localparam int NOT_ACKNOWLEDGED = 2;
+  localparam int ACKNOWLEDGED_LATE = 3;
+
+  string fall_fault = "";
+  int fall_fault_count = 0;
+
+  function automatic void note_fall_fault(string message);
+    if (fall_fault_count == 0) fall_fault = message;
+    fall_fault_count++;
+  endfunction
+
+  function automatic string fall_edge_name(int set_edge);
+    return (set_edge <= 0) ? "before the fall" : $sformatf("at edge %0d after the fall", set_edge);
+  endfunction
+
+  task automatic cfg_clock_shift(real shift_ns);
+    @(posedge cfg_clk);
+    cfg_stretch_ns = shift_ns;
+    @(posedge cfg_clk);
+  endtask
+
+  // The host samples at each rising edge what the block set at the edge
+  // before, so its sample at edge k after the fall shows edge k - 1, and
+  // edge 0 stands for the last edge before the fall. Each point reports its
+  // first fault only, so that a whole sweep fits under the error limit.
+  task automatic read_across_cfg_reset(real fall_ns, string what, output int outcome, output bit failed);
+    real request_time;
+    int low_edges = 0;
+    int set_edge = -1;
+    logic previous_ack = 1'b0;
+    logic [31:0] value;
+    outcome = NOT_ACKNOWLEDGED;
+    fall_fault_count = 0;
+
+    register_expect(GAP_COUNT_ADDRESS, EARLIER_READ_VALUE, {what, ": GAP_COUNT before the read"});
+    host_raise(1'b0, SWEPT_READ_ADDRESS, '0);
+    request_time = $realtime;
+    fork
+      begin
+        #(request_time + CFG_PERIOD_NS / 2.0 + fall_ns - $realtime);
+        cfg_rst_n = 1'b0;
+        #(FALL_LOW_NS);
+        @(negedge cfg_clk);
+        if (cfg_req !== 1'b0) abort_run({what, ": the host still holds cfg_req as the reset ends"});
+        cfg_rst_n = 1'b1;
+      end
+
+      // Host and checks at every edge up to the first one after the release
+      do begin
+        logic ack;
+        logic [31:0] data;
+        bit rose;
+        @(posedge cfg_clk);
+        if (!cfg_rst_n) low_edges++;
+        set_edge = low_edges - 1;
+        ack = cfg_ack;
+        data = cfg_rdata;
+        rose = ack === 1'b1 && previous_ack !== 1'b1;
+        if ($isunknown({ack, data}))
+          note_fall_fault($sformatf("cfg_ack %b, cfg_rdata %h %s", ack, data, fall_edge_name(set_edge)));
+
+        if (rose && outcome == NOT_ACKNOWLEDGED) begin
+          outcome = (set_edge <= 0) ? ACKNOWLEDGED_BEFORE : (set_edge == 1) ? ACKNOWLEDGED_FIRST : ACKNOWLEDGED_LATE;
+          if (set_edge >= 2) note_fall_fault($sformatf("cfg_ack rose %s", fall_edge_name(set_edge)));
+        end else if (rose) begin
+          note_fall_fault($sformatf("a second cfg_ack %s", fall_edge_name(set_edge)));
+        end else if (set_edge >= 2 && ack !== 1'b0) begin
+          note_fall_fault($sformatf("cfg_ack is high %s", fall_edge_name(set_edge)));
+        end
+
+        // Old value, or the read's own where no acknowledge decides, until the clear at edge 3
+        if (set_edge >= 3) begin
+          if (data !== '0)
+            note_fall_fault($sformatf("cfg_rdata is %h %s, expected 0", data, fall_edge_name(set_edge)));
+        end else if (outcome != NOT_ACKNOWLEDGED) begin
+          if (data !== SWEPT_READ_VALUE)
+            note_fall_fault($sformatf("cfg_rdata is %h %s%s, expected %h", data, fall_edge_name(set_edge),
+                                      rose ? " as cfg_ack rises" : " after cfg_ack", SWEPT_READ_VALUE));
+        end else if (set_edge <= 0) begin
+          if (data !== EARLIER_READ_VALUE)
+            note_fall_fault($sformatf("cfg_rdata is %h %s, expected %h", data, fall_edge_name(set_edge), EARLIER_READ_VALUE));
+        end else if (data !== EARLIER_READ_VALUE && data !== SWEPT_READ_VALUE) begin
+          note_fall_fault($sformatf("cfg_rdata is %h %s, expected %h or %h", data, fall_edge_name(set_edge),
+                                    EARLIER_READ_VALUE, SWEPT_READ_VALUE));
+        end
+        previous_ack = ack;
+
+        // The request falls after the acknowledge, or once none can come
+        if (cfg_req === 1'b1 && (outcome != NOT_ACKNOWLEDGED || set_edge >= 2)) host_drop();
+      end while (!cfg_rst_n || low_edges == 0);
+    join
+
+    // Read in the first cycle after the reset
+    host_raise(1'b0, SWEPT_READ_ADDRESS, '0);
+    host_wait_ack(value);
+    host_drop();
+    host_wait_ack_low();
+    if (value !== SWEPT_READ_VALUE)
+      note_fall_fault($sformatf("read in the first cycle after the reset returned %h", value));
+
+    failed = fall_fault_count > 0;
+    if (failed)
+      report_error($sformatf("%s: %s%s", what, fall_fault,
+                             fall_fault_count > 1 ? $sformatf(", and %0d more faults", fall_fault_count - 1) : ""));
+  endtask
+
+  // Fall of cfg_rst_n swept over the cycles before the read's acknowledge, at
+  // several phases of cfg_clk against core_clk
+  task automatic run_cfg_reset_read();
+    int totals [4] = '{0, 0, 0, 0};
+    int failed_total = 0;
+    reset_both();
+    check_reset_values("cfg_reset_read: reset values");
+    register_write(SWEPT_READ_ADDRESS, SWEPT_READ_VALUE);
+    register_write(GAP_COUNT_ADDRESS, EARLIER_READ_VALUE);
+
+    for (int phase = 0; phase < FALL_PHASES; phase++) begin
+      int counts [4] = '{0, 0, 0, 0};
+      int failed_points = 0;
+      real core_edge_time;
+      real offset_ns;
+      real first_fall_ns;
+      int latency;
+      if (phase > 0) cfg_clock_shift(core_period_ns / FALL_PHASES);
+      @(posedge core_clk);
+      core_edge_time = $realtime;
+      @(posedge cfg_clk);
+      offset_ns = $realtime - core_edge_time;
+      offset_ns -= core_period_ns * $floor(offset_ns / core_period_ns);
+
+      // The sweep runs from about a quarter cycle before the edge two ahead
+      // of the acknowledge to half a cycle after it. The host counts the edge
+      // that samples cfg_req as 1 and sees cfg_ack one edge after it rises.
+      register_expect(SWEPT_READ_ADDRESS, SWEPT_READ_VALUE, "cfg_reset_read: read without a reset");
+      latency = last_ack_latency;
+      if (latency < 4) abort_run($sformatf("cfg_reset_read: access latency of %0d cfg_clk cycles is too short", latency));
+      first_fall_ns = (latency - 4) * CFG_PERIOD_NS - FALL_LEAD_NS;
+
+      for (int point = 0; point < FALL_POINTS; point++) begin
+        real fall_ns = first_fall_ns + point * FALL_STEP_NS;
+        int outcome;
+        bit failed;
+        read_across_cfg_reset(fall_ns, $sformatf("cfg_reset_read: phase %0d, fall %0.4f ns after the edge that samples cfg_req",
+                                                 phase, fall_ns), outcome, failed);
+        counts[outcome]++;
+        totals[outcome]++;
+        if (failed) failed_points++;
+      end
+      failed_total += failed_points;
+      $display("%s, %s", $sformatf("cfg_reset_read: phase %0d, cfg_clk %0.3f ns after core_clk, cfg_ack %0d edges after the request's",
+                                   phase, offset_ns, latency - 2),
+               $sformatf("%0d acknowledged before the fall, %0d at its 1st edge, %0d not acknowledged, %0d points failed",
+                         counts[ACKNOWLEDGED_BEFORE], counts[ACKNOWLEDGED_FIRST], counts[NOT_ACKNOWLEDGED], failed_points));
+    end
+
+    $display("cfg_reset_read: of %0d points, cfg_ack rose at the 1st edge after the fall at %0d and not at all at %0d; %0d failed",
+             FALL_PHASES * FALL_POINTS, totals[ACKNOWLEDGED_FIRST], totals[NOT_ACKNOWLEDGED], failed_total);
+    if (totals[ACKNOWLEDGED_FIRST] == 0 || totals[NOT_ACKNOWLEDGED] == 0)
+      report_error("cfg_reset_read: the sweep needs points with and without an acknowledge after the fall");
+    register_expect(GAP_COUNT_ADDRESS, EARLIER_READ_VALUE, "cfg_reset_read: GAP_COUNT after the sweep");
+    status_expect(32'h0000_0001, "cfg_reset_read: STATUS after the sweep");
+  endtask
+
   // Register map, tables and table access while busy
   function automatic logic [31:0] pattern_word(int index);
     logic [31:0] word = 32'h0101_0101 * 32'(index + 1);
@@ -1796,7 +1982,10 @@ module fansipan_vaa_tb;
       "saturated": run_saturated();
       "malformed": run_malformed();
       "core_reset": run_core_reset();
-      "cfg_reset": run_cfg_reset();
+      "cfg_reset": begin
+        run_cfg_reset();
+        run_cfg_reset_read();
+      end
       "registers": run_registers();
       "enable": run_enable();
       default: abort_run($sformatf("unknown test %s", test_name));
