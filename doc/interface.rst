@@ -36,7 +36,8 @@ The top module ``fansipan_vaa`` declares its ports in this order.
      - in
      - 1
      -
-     - Register port clock, 250 MHz, asynchronous to ``core_clk``.
+     - Register port clock, up to 250 MHz in any phase to ``core_clk``. It may
+       stop while ``cfg_req`` and ``cfg_ack`` are low and ``cfg_rst_n`` is high.
    * - ``cfg_rst_n``
      - in
      - 1
@@ -236,8 +237,10 @@ follows it. Exactly one of the four state bits of ``STATUS`` is 1.
      - low
      - CLEARING when ``ENABLE`` is 1
    * - CLEARING
-     - All six planes are written with zero in 256 cycles. The state lasts 258
-       cycles.
+     - All six planes are written with zero in 256 cycles. The state begins 2
+       ``core_clk`` cycles after the cycle in which the write of ``ENABLE`` = 1
+       is performed in IDLE, or 1 cycle after IDLE when ``ENABLE`` is 1 as
+       STOPPING ends, and lasts 258 cycles.
      - low
      - RUNNING if ``ENABLE`` is 1 at the end, else IDLE
    * - RUNNING
@@ -249,11 +252,17 @@ follows it. Exactly one of the four state bits of ``STATUS`` is 1.
        end (``s_axis_tlast``, through the dropped beats of a long cell), and
        everything drains, every output beat included.
      - as in RUNNING until the cell in progress has ended, then low
-     - IDLE once all is drained (the drained condition is registered for one cycle
-       first)
+     - IDLE once all is drained. With the last output beat accepted at edge L,
+       IDLE is registered at edge L + 2. The dropped beats of a long cell or a
+       discarded fragment can end later, and IDLE then comes at T + 2 or T + 13,
+       with T the edge that accepts their ``s_axis_tlast``. IDLE is never
+       registered before edge P + 4, with P the edge that starts the cycle in
+       which the write of ``ENABLE`` = 0 is performed.
 
-Input is enabled only in RUNNING with ``CONTROL.ENABLE`` at 1, so no cell begins in
-STOPPING. A disable in mid-cell therefore takes effect at the end of the cell in
+Input is enabled only in RUNNING with ``CONTROL.ENABLE`` at 1, and ``s_axis_tready``
+follows one cycle later. A first beat can therefore still be accepted at the edge that
+registers STOPPING, which is the 2nd edge after the start of the cycle in which the
+write of ``ENABLE`` = 0 is performed, and no cell begins after it. A disable in mid-cell therefore takes effect at the end of the cell in
 progress, and that cell's grid still leaves. A write of ``ENABLE`` = 1 during
 STOPPING takes effect only once IDLE is reached, and the block then goes through
 CLEARING to RUNNING. STOPPING lasts as long as the upstream takes to end its cell and
@@ -412,7 +421,7 @@ Registers
      - 12
      - write 1 to clear
      - 0
-     - ``SATURATED``, a grid that left the block holds a clamped result.
+     - ``SATURATED``, a result was clamped in a cell whose grid left the block.
    * - ``STATUS``
      - 7:4, 31:13
      - read only
@@ -434,15 +443,19 @@ Registers
 
 ``STATUS`` therefore reads 0x0000_0001 after reset. Bits 8 to 12 are sticky. A write
 clears each of them whose ``cfg_wdata`` bit is 1 and leaves the others, and writes
-to the state bits are ignored. Bit 12 came in release 1.3. The layout of release 1.2
-reads it as 0 and ignores a write to it.
+to the state bits are ignored.
+
+``SHORT_CELL``, ``LONG_CELL`` and ``FRAGMENT`` are registered at the edge after the one
+that accepts their beat. A read performed in the cycle that begins at the accepting
+edge therefore returns the old value, and a clear performed in that cycle leaves the
+bit set.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
 
 ``STATUS.SATURATED`` sets when a result that the block clamps to 16 bits lies outside
--32768 to 32767 after rounding, in its real or imaginary part, and belongs to a grid
-that leaves the block. These results are the rotation and the gain of each channel,
+-32768 to 32767 after rounding, in its real or imaginary part, and belongs to a cell
+whose grid leaves the block. These results are the rotation and the gain of each channel,
 the sum of the planes at each position and each prediction (specification,
 Arithmetic). A clip in the ingress is reported with the last channel write of its
 cell, so it never sets the bit before the cell's last beat has been accepted. The
@@ -462,6 +475,9 @@ flag).
    * - A clip only in the first cell after a core reset, which ends early (for
        example with ``s_axis_tlast`` on beat 40) and is discarded
      - The bit stays 0. The same clip in a first cell of 96 beats sets it.
+   * - A clip only in a channel that a later channel of its cell overwrites
+       (same position and plane), a zero-filled channel of a short cell included
+     - The bit sets, although the grid holds the later channel's value.
    * - A clip only in channels whose plane is 3
      - The bit stays 0, since these channels are written nowhere.
    * - A clipped plane sum at a gap position
@@ -516,6 +532,9 @@ entry bits 63:32). Entries 192 to 255 are stored and read back but not used.
      - 31:26
      - reserved, stored and read back
      - as above
+
+Where two channels name the same position and plane, the later channel in channel
+order is stored, and a clip of either sets ``STATUS.SATURATED``.
 
 Gap table words
 ~~~~~~~~~~~~~~~
@@ -766,7 +785,9 @@ Requests that meet
    * - A ``CONTROL`` write of ``ENABLE`` = 0 while the first beat of a cell is
        offered
      - The order is free. Either the beat is accepted and its cell completes, or
-       the beat waits at the input until the block runs again. No beat is lost.
+       the beat waits at the input until the block runs again. No beat is lost. A
+       first beat can still be accepted up to the 2nd ``core_clk`` edge after the
+       start of the cycle in which the write is performed, never later.
    * - A table access and a change of state
      - A table access in IDLE is performed, and in any other state refused. The
        access that sets ``ENABLE`` is acknowledged before any later one starts, so

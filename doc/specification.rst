@@ -324,11 +324,8 @@ up). The largest sum, about 4 x 2^26, needs 30 bits up to the rounding.
 Saturation flag
 ~~~~~~~~~~~~~~~
 
-``STATUS.SATURATED`` (bit 12) tells software that a grid that left the block holds
-at least one clamped result. It came in release 1.3 as a functional ECO on the
-layout of release 1.2, which reads the bit as 0. The released RTL stays as it is.
-The ECO applies its change as a patch to a copy of the RTL and is signed off under
-a configuration of its own, ``fansipan_vaa_saturated``.
+``STATUS.SATURATED`` (bit 12) tells software that a result was clamped in a cell
+whose grid left the block.
 
 Every saturating result also gives a clip flag, which is 1 when the rounded value
 lies outside -32768 to 32767 before it is clamped, in the real or the imaginary
@@ -338,7 +335,7 @@ tap sums of the predictor, in either lane. For example, (-32768, 0) turned by
 (cos, sin) = (-32768, 0) gives re = 32768 and sets the flag, and so do planes holding
 20000, 20000 and 0. A value of 32767.4 rounds to 32767 and does not.
 
-A flag counts only when its result reaches a grid that leaves the block:
+A flag counts only when its result belongs to a cell whose grid leaves the block:
 
 * The ingress carries each channel's flag to the channel's write and gathers the
   flags of a cell there. It reports them at the cell's last write, in the cycle in
@@ -349,6 +346,8 @@ A flag counts only when its result reaches a grid that leaves the block:
 * The predictor drops the flag of a plane sum at a gap position, because the
   prediction replaces that sum. It decides this from the comparison with the head
   of the gap queue that also starts the prediction.
+* A channel that a later channel of the cell overwrites (same position and plane)
+  still counts, because the ingress gathers the flags per cell, not per position.
 * The ingress does not know the gap list. A clipped channel at a gap position
   therefore counts, although the prediction replaces its plane sum.
 
@@ -981,9 +980,9 @@ whether it is normal, short, long, cut by a core reset, or the fragment after on
    * - ``+test=saturation``
      - Saturation in rotation, gain, plane sum and prediction.
    * - ``+test=saturated``
-     - ``STATUS.SATURATED`` from the ``saturated_*`` cases, on the ECO's patched
-       copy of the testbench: a clip only in a discarded first cell, the same clip
-       in a first cell of 96 beats, and clips only in plane-3 channels.
+     - ``STATUS.SATURATED`` from the ``saturated_*`` cases: a clip only in a
+       discarded first cell, the same clip in a first cell of 96 beats, and clips
+       only in plane-3 channels.
    * - ``+test=core_reset``
      - ``core_rst_n`` in mid-cell (the cut cell and its fragment), during each
        phase of a register write and read, and an access in the first cycle after
