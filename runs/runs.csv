@@ -60,3 +60,9 @@ saturated-1 patch,075f935,2026-12-24,functional ECO patch step on eco-8 (STATUS.
 saturated-1 round 1,075f935,2026-12-24,ECO repair round on the patch step's extraction,-33.4,,+12.1 (FF),,1,22021,,two product registers widened in every pass did not fit in place and were restored; 866 nets unrouted; the same violation 5.8 um lower
 saturated-1 round 2,8fb1063,2026-12-24,ECO repair round with isolation buffers (kept as final),+1.4,,+12.0 (FF),,1,22021,,4 isolation buffers behind the restored product registers; 85 macro-pin nets rerouted with the violating one; the violation stays; round 3 stopped by hand
 signoff-saturated-1,8fb1063,2026-12-24,whole sign-off run of fansipan_vaa_saturated on saturated-1 (recorded),+1.4,0.0,+15.3 (worst corner),0,1,22021,,SIGNOFF OPEN: 29 passed; open: routing (pending); frozen cells_added 2737 removed 13 resized 30 moved 0 nets_rerouted 10804; IR 2.988% / 2.961%; power 68.24 mW
+place-9,658c753,2026-12-24,detailed placement,-7.3,-7.3,,,,22021,58456,new layout from RTL with STATUS.SATURATED and the read_hold mend (4379 flops); ordered_mirroring mirrored 21157 of 57863 candidates (HPWL -1.63%); worst path ingress stage7_real[3] to stage8_real_product[31]
+cts-9,658c753,2026-12-24,clock tree,12.6,0.0,30.1 (SS) / 11.8 (FF),,,22021,62645,363 s
+groute-9,658c753,2026-12-24,global route,6.4,0.0,39.2 (SS) / 16.8 (FF),0,,22021,65172,874 s; 482202 um of global wire
+droute-9,658c753,2026-12-24,detailed route,,,,0,0,22021,,eight router iterations to 0 violations (21781 4486 3542 246 45 6 6 0); 97 minutes at 8 threads
+final-9,658c753,2026-12-24,fill and GDS,18.5,0.0,10.5 (SS) / -8.5 (FF),0,0,22021,,flow's own extraction; the FF hold miss is left to the post-route ECO
+eco-9,658c753,2026-12-24,post-route ECO (one round),19.7,0.0,33.6 (SS) / 14.7 (FF),,0,22021,,4 slew buffers in 3 nets and 23 hold buffers; 27 cells changed; 18 nets ending on a pin at a GCell line rerouted; 176 nets unrouted; routed on the first attempt (927 512 503 11 4 0); 51 minutes; views checked (15 passed) and committed
