@@ -411,11 +411,10 @@ Modes and scan
      - Scan shift on 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, both
        clocks at 100 MHz. The synchronized resets follow their pins.
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 4,370 scan flops are
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 4,379 scan flops are
 stitched into the chains below, as ``flow/scan_stitch.tcl`` reports them in
-``build/flow/scan/chains.txt`` in the builds behind run eco-8. The scan shift simulation of eco-8's database measured the same length on every chain. A trace from
-each ``scan_out`` back to its ``scan_in`` found the same chains in the routed
-database of run eco-3.
+``build/flow/scan/chains.txt`` in the build behind run eco-9. The scan shift simulation
+of eco-9's database measured the same length on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +428,11 @@ database of run eco-3.
      - 274
      - 87 ``cfg_clk``, then 187 ``core_clk``
      - 1
-   * - 1
-     - 274
+   * - 1 to 10
+     - 274 each
      - ``core_clk``
      - 0
-   * - 2 to 15
+   * - 11 to 15
      - 273 each
      - ``core_clk``
      - 0

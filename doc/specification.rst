@@ -665,7 +665,7 @@ Modes
      - both 100 MHz
 
 The block has full scan. Every flop is replaced by a scan flop at the floorplan,
-4,370 ``SDFHx1`` flops in all, and after placement they are stitched by location into
+4,379 ``SDFHx1`` flops in all, and after placement they are stitched by location into
 16 chains of 273 to 274 flops from ``scan_in[15:0]`` to ``scan_out[15:0]``. The
 chains take the 87 ``cfg_clk`` flops first, at the west edge, and then the
 ``core_clk`` flops from west to east, so only chain 0 changes clock. It does so
