@@ -923,7 +923,9 @@ eco-6), less about 5 ps.
 eco-7, the first back end with these limits, moved the registers on copies that hang on the
 trunk-register root net by -10.8 to +12.4 ps, against at most +1.5 ps on copies elsewhere
 (runs/backend_fifth.rst). Its port registers stayed within -22.6 to +20.1 ps, and those
-of eco-8 (release 1.2) within -22.7 to +20.8 ps, but the limits have not yet been derived
+of eco-8 (release 1.2) within -22.7 to +20.8 ps. On eco-9 (release 1.3) the stage ended
+with copies at +32.5 ps after its three late passes, and the routed port registers reached
++30.01 ps, over the 30 ps budget (runs/release_1_3.rst). The limits have not yet been derived
 again with those moves. The ECO also times its result on its own extraction after the
 route, one corner a session, and starts another round from it while setup or hold
 misses (at most three rounds).

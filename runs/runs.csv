@@ -66,3 +66,5 @@ groute-9,658c753,2026-12-24,global route,6.4,0.0,39.2 (SS) / 16.8 (FF),0,,22021,
 droute-9,658c753,2026-12-24,detailed route,,,,0,0,22021,,eight router iterations to 0 violations (21781 4486 3542 246 45 6 6 0); 97 minutes at 8 threads
 final-9,658c753,2026-12-24,fill and GDS,18.5,0.0,10.5 (SS) / -8.5 (FF),0,0,22021,,flow's own extraction; the FF hold miss is left to the post-route ECO
 eco-9,658c753,2026-12-24,post-route ECO (one round),19.7,0.0,33.6 (SS) / 14.7 (FF),,0,22021,,4 slew buffers in 3 nets and 23 hold buffers; 27 cells changed; 18 nets ending on a pin at a GCell line rerouted; 176 nets unrouted; routed on the first attempt (927 512 503 11 4 0); 51 minutes; views checked (15 passed) and committed
+signoff-9,84a4b4a,2026-12-24,whole sign-off run on eco-9 (recorded),11.7,0.0,+14.7 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; IR 2.985% / 2.957%; power 67.43 mW; clock slew at TT 42.6 ps; own checks pass except the clock tree check: stream port registers -17.9 to +30.0 ps of the 276.0 ps mean (+30.01 ps against 30; signoff/pending)
+release-1.3,1ca4e2a,2026-12-24,signoff --release on eco-9,11.7,0.0,+14.7 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; rebuilt 3 of 3 and record 18 of 18; one build only; the own clock tree check's port-register item open

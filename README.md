@@ -8,175 +8,127 @@ several channels share, predicts the empty positions from their neighbors, and s
 filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one flat level,
 `fansipan_vaa`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine SRAM macros.
 
-![Finished layout of run eco-8](doc/images/final_layout.png)
+![Finished layout of run eco-9](doc/images/final_layout.png)
 
-Finished layout of run eco-8, the post-route ECO of release 1.2's build A (flow of commit
-b80cad0, built from an empty build folder), a 219.834 x 100.170 um core, drawn from its DEF
-by `make layout-image`. Ingress is blue, predictor orange, window red, output packer purple,
-grid writer and reader green, register port brown, macros dark grey, and fill, taps and the
-flow's buffers light grey.
+Finished layout of run eco-9, the post-route ECO of release 1.3's build (flow and RTL of commit
+658c753, built from an empty build folder), a 219.834 x 100.170 um core, drawn from its DEF by
+`make layout-image`. Ingress is blue, predictor orange, window red, output packer purple, grid
+writer and reader green, register port brown, macros dark grey, and fill, taps and the flow's
+buffers light grey.
 
-**Status: release 1.2 is signed off; release 1.3 is open (one routing violation).** Release 1.3
-adds `STATUS.SATURATED` (bit 12) as a functional ECO on release 1.2's layout, under a sign-off
-configuration of its own, `fansipan_vaa_saturated` (section Release 1.3). Its whole sign-off run
-on the ECO database of run saturated-1 ended `SIGNOFF OPEN fansipan_vaa_saturated (not signed
-off): 29 passed; open: routing; not applicable: antenna, levels, faults, record`, with frozen,
-equiv, rtl and rebuilt among the passed checks. The open item is one M2 spacing violation at a
-pin of the gap table, listed in signoff/pending. The release run of release 1.3 (a clean `make
-signoff` and `--release` on both configurations) has not been run.
-
-Release 1.2 stays as released. Two builds of the release flow, each from an empty build
-folder, gave the same files at every stage from synthesis to the ECO's GDS and the hand-off
-views (runs/release_1_2_hashes.txt). The whole sign-off run on build B (signoff-8, on commit
-af435e4, recorded in runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, with the rebuilt check passing on the
-views committed from build A, and the release run on commit 761a8b2 ended `SIGNOFF PASS
-fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels, faults`, with `rebuilt` and
-`record` among the passed checks (runs/release_1_2.rst). Setup, hold, clock and signal slew,
-DRC, LVS, IR drop, power, throughput, coverage and mutants pass at every corner in both modes,
-and the project's own checks all pass on the same database, the clock budgets of the
-specification (Clock structure; Budgets) among them: the stream port registers arrive from
--22.7 to +20.8 ps of the mean core_clk arrival at SS, against 30 ps.
+**Status: release 1.3 is not signed off. Sign-off passes, and one of the project's own checks
+misses by 0.01 ps.** Release 1.3 is a new layout of the whole block from RTL (run eco-9), which
+adds `STATUS.SATURATED` (bit 12) and mends the register port's read data under a cfg reset
+(section Release 1.3). Its whole sign-off run (signoff-9, on the files of commit 84a4b4a, recorded in
+runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`, with the rebuilt check passing on the committed views, and
+the release run on commit 1ca4e2a ended `SIGNOFF PASS fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with `rebuilt` and `record` among the passed checks (runs/release_1_3.rst). Setup, hold, clock and
+signal slew, DRC, LVS, IR drop, power, throughput, coverage and mutants pass at every corner in
+both modes. The project's own checks pass on the same database except the clock tree check:
+the stream port registers arrive from -17.9 to +30.0 ps of the mean core_clk arrival at SS,
+and the latest, `output_packer/entries[0].shifted[3]`, at +30.01 ps, against the
+specification's 30 ps (Clock structure; Budgets). That miss stands in signoff/pending.
 
 Known weaknesses of this state:
 
-- Release 1.3's ECO database (saturated-1) keeps one M2 spacing violation of `gap_rdata[44]`
-  against the gap table's east pin edge (x = 208.50 um). The copied read-data gate of STATUS
-  bit 12 that this net now reaches lies west of the macro, and three routes (the patch step
-  and two repair rounds) each left the violation at another place along the macro's edge.
-  Routing the neighbour pins' nets again with it (round 2) did not cure it.
-- Release 1.3 meets setup by only +1.4 ps at SS (release 1.2: +25.5 ps). The worst paths run
-  from the predictor's product registers, which now also drive the copied sums of the
-  saturation flag, into `predict_data`. Hold is +15.3 ps (FF).
-- Held against release 1.2's Liberty models, release 1.3's clock-to-output of
-  `m_axis_tvalid` grew by 37.5 ps at SS (16.1 ps at FF); its cause was not traced. Sign-off
-  still meets the port budgets.
-- The ingress does not know the gap list, so a clipped channel that the channel table maps
-  to a position that the gap table also lists sets `STATUS.SATURATED`, although the
-  prediction replaces that position's plane sum (specification, Saturation flag).
-- The base database of release 1.3's ECO in this work was a copy of release 1.2's build A
-  folder, whose 37 stage hashes equal runs/release_1_2_hashes.txt after the views' SDC order
-  fix. A clean build of the base with the ECO on top has not been run.
-- IR drop has little margin: 2.98% on VDD and 2.95% on VSS against 3%. The figures use the
+- The stream port register budget is missed by 0.01 ps (above). The output packer's port
+  registers hang on the clock tree stage's SLVT copies `port_clock_early_0` to `_5`, and the
+  stage already warned after its three late passes that the copies reached +32.5 ps against
+  its own limit of +23.5 ps. The fix belongs in the clock tree stage (flow/cts.tcl) and needs
+  the back end to run again from there; it was not tried.
+- Setup has +11.7 ps at SS (release 1.2: +25.5 ps), on the path from `m_axis_tready` into the
+  output packer. Hold at FF has +14.7 ps. `signoff help closing` notes that flat timing at a
+  chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
+- IR drop has little margin: 2.985% on VDD and 2.957% on VSS against 3%. The figures use the
   locked macro power, 3 mW for every instance of `fakeram7_256x32`, because sign-off adds
   macro power by master and that master serves the six grid planes (2 mW each in the
-  specification) and the cosine/sine table (3 mW); each plane is thus counted 1 mW high. The
-  drop at 2 mW per plane was not measured on eco-8 (on eco-7 it was 2.49% and 2.47%).
-- The clock tree stage's port-register limits rest on the moves measured on eco-5 and eco-6,
-  and were not derived again from eco-8. On eco-8 the stream port registers reach +20.8 ps of
-  the mean at SS, 9.2 ps inside the budget.
-- Repeatability is shown for two builds at the same thread counts (`THREADS=8`, placement at
-  `PLACE_THREADS=8`) on one machine, and up to global route also against two builds on
-  another machine of the same kind. Detailed routing at another thread count was not tried
-  and may give another layout, which would then fail the rebuilt check against the committed
-  views.
-- The ECO now reroutes nets whose wiring ends on a pin at a GCell line away from the pin's
-  access point (22 on eco-8), which removed the router's DRT-1231 stop at
-  `register_port/channel_wdata[52]` SI: eco-8 routed on its first attempt. The check reads
-  only each pin shape's preferred access point, so the retry loop of `flow/eco.sh` stays for
-  a stop that it does not foresee.
-- Signal slew misses of the routed database (3 pins on final-8) are closed by the ECO and not
-  at their cause, since placement's repair sets no fanout limit.
-- Hold at FF has 13.0 ps left (s_axis_tdata[50] into ingress). `signoff help closing` notes
-  that flat timing at a chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the
-  block alone.
-- Sign-off's mutation run still lists survivors 18 and 93. The project's formal checks cover
-  them, and the step that joins the three proven parts for mutant 18 is an argument, not a
-  tool run.
+  specification) and the cosine/sine table (3 mW), so each plane is counted 1 mW high. The
+  drop at 2 mW per plane was not measured on eco-9.
+- Release 1.3 was built once. Release 1.2 showed two builds equal at every stage at these
+  thread counts, but no second build of release 1.3 was made, and a build at another thread
+  count may give another layout, which the rebuilt check would read as a difference.
+- The ingress does not know the gap list, so a clipped channel that the channel table maps
+  to a position that the gap table also lists sets `STATUS.SATURATED`, although the
+  prediction replaces that position's plane sum. A clip of a channel that a later channel of
+  the same cell overwrites also sets it (interface, Saturation flag).
+- The release 1.3 Liberty models were not held against release 1.2's entry by entry.
+- The ECO reroutes nets whose wiring ends on a pin at a GCell line away from the pin's access
+  point (18 on eco-9), which removed the router's DRT-1231 stops of earlier releases: eco-9
+  routed on its first attempt. The check reads only each pin shape's preferred access point,
+  so the retry loop of `flow/eco.sh` stays for a stop that it does not foresee.
+- Signal slew misses of the routed database are closed by the ECO (4 buffers in 3 nets on
+  eco-9) and not at their cause, since placement's repair sets no fanout limit.
+- Sign-off's mutation run still lists survivors 19 and 93 (18 and 93 in release 1.2, the
+  same mutants under new numbers). The project's formal checks cover them, and the step that
+  joins the three proven parts for mutant 19 is an argument, not a tool run.
 
 ## Targets and results
 
-Figures are from run eco-8 (build B) and its sign-off run signoff-8, on the flow of commit
-b80cad0, unless the run column says otherwise. Build A's stage outputs are the same files.
+Figures are from run eco-9 and its sign-off run signoff-9, on the RTL and flow of commit
+658c753, unless the run column says otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +25.5 ps | signoff slack on eco-8 |
-| hold at SS and FF, 8 ps | slack >= 0 | +13.0 ps worst over all corners (FF) | signoff slack on eco-8 |
-| clock slew at registers (ASAP7) | at most 60 ps at TT | 50.5 ps, 0 of 4,371 pins over | signoff clocks on eco-8 |
-| signal slew | at most 0.32 ns | 0.273 ns worst (FF) | signoff electrical on eco-8 |
-| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-8 |
-| static IR drop | at most 3% per rail | 2.98% on VDD, 2.95% on VSS (estimate: macro power is Liberty's plus the locked 3 mW per instance) | signoff ir on eco-8 |
-| power on the workload | reported | 67.7 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above; 27 mW of it is the macro allowance) | signoff power on eco-8 |
-| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 254.8 ps; stream port registers from -22.7 to +20.8 ps of the mean; skew 81.2 ps | checks/clock_tree.tcl on eco-8 |
-| SLVT share | at most 25% of cells | 7.03% (4,625 of 65,750 cells) | checks/slvt_share.tcl on eco-8 |
-| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-8, eco-8, signoff routing |
-| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the eco-8 netlist |
-| throughput | 256 cycles per cell | 256 | signoff bench on eco-8 |
-| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-8 |
-| size | about 50,000 placed cells | 48,951 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-8 |
-| coverage | 90% of lines and branches | 100% of 463 lines, 100% of 173 branches | signoff coverage on eco-8 |
-| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 18 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-8 |
+| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +11.7 ps | signoff slack on eco-9 |
+| hold at SS and FF, 8 ps | slack >= 0 | +14.7 ps worst over all corners (FF) | signoff slack on eco-9 |
+| clock slew at registers (ASAP7) | at most 60 ps at TT | 42.6 ps, 0 of 4,380 pins over | signoff clocks on eco-9 |
+| signal slew | at most 0.32 ns | 0.286 ns worst (FF) | signoff electrical on eco-9 |
+| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-9 |
+| static IR drop | at most 3% per rail | 2.985% on VDD, 2.957% on VSS (estimate: macro power is Liberty's plus the locked 3 mW per instance) | signoff ir on eco-9 |
+| power on the workload | reported | 67.4 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above; 27 mW of it is the macro allowance) | signoff power on eco-9 |
+| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 276.0 ps; stream port registers from -17.9 to +30.0 ps of the mean (+30.01 ps, **missed**, signoff/pending); skew 94.9 ps | checks/clock_tree.tcl on eco-9 |
+| SLVT share | at most 25% of cells | 5.60% (3,648 of 65,199 cells) | checks/slvt_share.tcl on eco-9 |
+| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-9, eco-9, signoff routing |
+| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the synthesized and the eco-9 netlist |
+| throughput | 256 cycles per cell | 256 | signoff bench on eco-9 |
+| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-9 |
+| size | about 50,000 placed cells | 48,943 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-9 |
+| coverage | 90% of lines and branches | 100% of 494 lines, 100% of 179 branches | signoff coverage on eco-9 |
+| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 19 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-9 |
 
 The project's own checks ran on the same database in the same `make -k signoff`: the scan
-shift simulation on the eco-8 netlist (34 items passed), the four-state reset simulation in
-Icarus on the RTL (64 passed) and on the eco-8 netlist (65 passed), the predictor loop on the
-synthesized and on the eco-8 netlist (passed), the floorplan and scan check (25 passed, 1
+shift simulation on the eco-9 netlist (34 items passed), the four-state reset simulation in
+Icarus on the RTL (64 passed) and on the eco-9 netlist (65 passed), the predictor loop on the
+synthesized and on the eco-9 netlist (passed), the floorplan and scan check (25 passed, 1
 skipped because the starting utilization is judged on the floorplan database), the SLVT
 share (passed), the utilization and unit regions (7 passed, 3 skipped because the flow
-dissolves the unit groups before legalization), and the clock tree check (3 passed).
+dissolves the unit groups before legalization), and the clock tree check (2 passed, the
+stream port register item failed as above). `make mutant-equivalence` on the same RTL passed
+its 7 items.
 
-The window report (`make window-report`) on eco-8 with the sign-off run's SS parasitics gives
-16,745 window cells (1,536 flops) in a 108.5 x 88.0 um box, from (33.64, 2.70) to
-(142.13, 90.72) um, and +417.1 ps from a window read to the multiplier registers at SS.
+The window report (`make window-report`) on eco-9 with the sign-off run's SS parasitics gives
+16,749 window cells (1,536 flops) in a 105.0 x 79.4 um box, from (33.26, 2.16) to
+(138.29, 81.54) um, and +368.4 ps from a window read to the multiplier registers at SS.
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
 
-## Release 1.3 (open)
+## Release 1.3
 
-Release 1.3 adds `STATUS.SATURATED` (bit 12, write 1 to clear): it sets when a rotation sum,
-gain result, plane sum or tap sum of a grid that leaves the block lies outside
--32768..32767 before it is clamped (specification, Saturation flag; interface, STATUS). It
-enters release 1.2's layout as a functional ECO, so the repository holds two sign-off
-configurations:
+Release 1.3 changes the RTL in two ways and lays the block out again from it:
 
-| configuration | RTL and testbench | database | committed views | built by |
-| --- | --- | --- | --- | --- |
-| `signoff/fansipan_vaa.toml` (release 1.2) | rtl/, tb/ as released | build/flow/eco/ (eco-8) | views/ | `make eco`, then `make views` |
-| `signoff/fansipan_vaa_saturated.toml` (release 1.3) | copies in build/saturated/source/ with eco/*.patch applied | build/saturated/final/ | views/saturated/ | `make saturated-eco` on top of `make eco`, then `make saturated-views` |
+- `STATUS.SATURATED` (bit 12, write 1 to clear) sets when a rotation sum, gain result, plane
+  sum or tap sum of a cell whose grid leaves the block lies outside -32768..32767 before it
+  is clamped (specification, Saturation flag; interface, STATUS).
+- The register port's read data hold register has no reset, so a read acknowledged at the
+  1st `cfg_clk` edge after `cfg_rst_n` falls carries its own value, and `cfg_rdata` shows only
+  its last value or a hidden read's value until the 3rd edge clears it (interface, Resets).
+  The `+test=cfg_reset` run sweeps the reset's fall over 352 points around a read's
+  acknowledge; on the RTL before the mend it fails 176 of them (runs/release_1_3.rst).
 
-`make signoff` builds both and signs off both, each with the project's own checks;
-`make signoff-saturated` does the second alone. The ECO's configuration includes the locked
-limits of its name, has a `[frozen]` table with release 1.2's eco-8 database as its start,
-and keeps placement, pins, pin order, outline and clock tree, excepting only the 13 dead
-gates that it removes and the 9 flops that it adds.
+Pins, pin order, outline, ports and port budgets are those of release 1.2, but every cell
+was placed and routed again, so a chip takes every view anew. The block now has 4,379 scan
+flops, with chains 0 to 10 of 274 flops and chains 11 to 15 of 273 (release 1.2: 4,370,
+chains 0 and 1 of 274).
 
-The ECO (eco/cones.tcl, eco/patch.tcl, eco/rounds.sh, runs/saturated_eco.rst) copies the
-fan-in cones of the 9 new registers and of `register_port/read_hold[12]` from the patched
-synthesis into a copy of the routed database: 2,695 gates (predictor 1,799, ingress 498,
-grid reader 330, register port 67, top 1), because the clip conditions exist in the released
-netlist only inside the saturators. The new flops are scan flops on clock leaves of their
-own clocks (none is a stream port register), each in a chain of 273 flops, so chains 0 to
-10 hold 274 and chains 11 to 15 hold 273. The layout picture of the ECO database is
-doc/images/saturated_layout.png (drawn by `make saturated-layout-image` from run saturated-1).
-
-Figures from the whole sign-off run on the ECO database of run saturated-1, against release
-1.2 (signoff-8):
-
-| figure | release 1.2 (eco-8) | release 1.3 (saturated-1) |
-| --- | --- | --- |
-| setup at SS | +25.5 ps | +1.4 ps |
-| hold, worst corner (FF) | +13.0 ps | +15.3 ps |
-| routing violations | 0 | 1 (open, signoff/pending) |
-| IR drop VDD / VSS | 2.98% / 2.95% | 2.988% / 2.961% |
-| power on the workload (TT) | 67.71 mW | 68.24 mW |
-| clock slew at TT | 50.5 ps | 51.8 ps |
-| signal slew, worst | 0.273 ns | 0.275 ns |
-| cell area | 7,843.4 um2 | 8,168.5 um2 |
-| wire length | 378,931 um | 407,188 um |
-| cells added, removed, resized, moved (frozen) | | 2,737, 13, 30, 0 |
-| nets rerouted (frozen) | | 10,804 |
-| coverage, lines and branches | 100%, 100% | 100% of 495, 100% of 179 |
-| mutants, all and control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| throughput | 256 cycles per cell | 256 cycles per cell |
-
-The ECO's goals (cells_added at most 3,400, cells_removed at most 13, cells_moved 0,
-nets_rerouted at most 15,000, set from the patch's own figures) pass. The project's own checks all passed on the ECO database in the same make (`make saturated-checks`): the scan shift simulation with the ECO's chain report (34 items, every chain at its listed 273 or 274 flops), the four-state reset simulation on the patched RTL (64) and on the ECO netlist (65), the predictor loop on the patched synthesis and on the ECO netlist, the floorplan and scan check (25 passed, 1 skipped), the SLVT share (6.99%, 4,784 of 68,474 cells), utilization (58.5% of the core, 7 passed, 3 skipped), the clock tree check (mean 257.4 ps; stream port registers from -24.3 to +22.1 ps of the mean, against 30 ps), the window report (16,745 cells, +410.7 ps from a window read to the multiplier registers) and the formal checks of the surviving mutants on the patched RTL (7 passed). Run with the stitching stage's chain report instead, the scan shift check fails on the ECO database (4,370 flops listed for 4,379, and 18 chains one flop longer than listed), which is the case of review finding E3.
-
-Not run for release 1.3: a clean `make signoff` from an empty build folder (the base
-database came from a copy of release 1.2's build A folder), the release run with
-`--release` on both configurations, and a second build of the ECO to show that it repeats.
+`STATUS.SATURATED` was first built as a functional ECO on release 1.2's layout (run
+saturated-1, runs/saturated_eco.rst): eco/ holds its RTL and test patches, make rules and
+ECO scripts, with design_saturated.json and signoff/fansipan_vaa_saturated.toml. That ECO
+signed off OPEN with one routing violation and was not released. The new layout does not
+need it, so none of it is part of the build or CI now; it runs at commit cbe2e7c, whose
+README describes it. The ECO's patches do not apply to the present rtl/, which already holds
+their change, and that ECO's RTL still clears the read data hold register.
 
 ## Release 1.2
 
@@ -220,21 +172,22 @@ pending rows. eco-7 closes that item.
 
 `make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
 the ECO database into build/views/, and `make check-views` compares them. The abstract and the
-two models in views/ are of run eco-8, build A (`make views-commit VIEWS_RUN=eco-8`, commit
-af435e4), where the check passed its 15 items; sign-off's rebuilt check in signoff-8 found them
-equal to build B's views, built from another empty build folder. Each Liberty model is written
+two models in views/ are of run eco-9 (`make views-commit VIEWS_RUN=eco-9`, commit 84a4b4a),
+where the check passed its 15 items, and sign-off's rebuilt check in signoff-9 found them equal
+to the build's own views. Only one build of release 1.3 was made. Each Liberty model is written
 in an OpenROAD session of its own corner, from the SDC less its driving cell. The integration
 notes describe them.
 
 ## RTL freeze
 
-RTL freeze is declared on the RTL of commit 02f6138: rtl/ has not changed since then. The back-end
-runs since (final-1 and later) called for no RTL change, as their misses lie in the clock tree,
-repair and routing. A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message. From freeze on, `make test`, and so CI, runs `signoff`'s coverage
+RTL freeze was declared on the RTL of commit 02f6138. The back-end runs of releases 1.0 to 1.2
+called for no RTL change. Release 1.3 changed the RTL twice, each for a reason named in its
+commit message: `STATUS.SATURATED`, a change request (2262bc6), and the read data hold
+register, for the failing cfg reset case of the bench (658c753). A later RTL change needs a
+reason from a report, a review or a failing test. From freeze on, `make test`, and so CI, runs `signoff`'s coverage
 check (90% of lines and branches).
 
-The outline is fixed at freeze, in flow/floorplan.tcl and in the specification (Floorplan,
+The outline is fixed at freeze and did not change with release 1.3, in flow/floorplan.tcl and in the specification (Floorplan,
 Outline): a **core of 219.834 x 100.170 um** and a **die of 224.154 x 104.490 um**, computed from
 the frozen netlist's 6,733 um2 of cells after scan replacement plus 4,716 um2 of macros, at 52%
 starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sites).
@@ -250,8 +203,8 @@ starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sit
 | constraints/ | the SDC for the `func` and `shift` modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | checks/ | the project's own checks (floorplan, scan, SLVT, utilization, predictor loop) |
-| eco/ | release 1.3's functional ECO: the RTL and test patches, its make rules and its ECO scripts |
-| signoff/ | the two sign-off configurations and their locked limits |
+| eco/ | the functional ECO that first added `STATUS.SATURATED` on release 1.2's layout; outside the build and CI, it runs at commit cbe2e7c |
+| signoff/ | the sign-off configuration `fansipan_vaa.toml`, the ECO's configuration of cbe2e7c, their locked limits and the pending list |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
 
@@ -268,10 +221,8 @@ The test command is `make test`, which CI (.ci/run) calls after installing what 
 runs the model tests, the check of the generated cases, the documents' check, the unit
 benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its sanity assertions, `signoff run --early` on that database,
-and the floorplan and scan check, then for release 1.3's patched copies the unit benches,
-`signoff run signoff/fansipan_vaa_saturated.toml --only lock,design,bench,coverage,mutants`,
-the patched synthesis and `signoff run --early` on it. A CI run (.ci/run from a fresh clone
-with an empty HOME) on commit 87d7221 passed all 12 sections in 1,091 s.
+and the floorplan and scan check. A CI run (.ci/run from a fresh clone with an empty HOME) on a
+tree equal to that of commit 155ea07 passed all 8 sections in 1,013 s.
 
 | command | what it does |
 | --- | --- |
@@ -289,10 +240,6 @@ with an empty HOME) on commit 87d7221 passed all 12 sections in 1,091 s.
 | `make mutant-equivalence` | the formal checks of surviving mutants 18 and 93 (`MUTANT_EQUIVALENCE_MUTANTS=control` runs observable controls, which must fail) |
 | `make views-commit VIEWS_RUN=NAME` | checks the views and copies the abstract and the two Liberty models into views/ |
 | `make layout-image` | draws a stage's DEF into build/flow/STAGE/fansipan_vaa.png (`IMAGE_STAGE=final`) |
-| `make saturated-source`, `make saturated-synth`, `make saturated-unit` | applies eco/*.patch to copies in build/saturated/source/, synthesizes the patched RTL, and runs the patched unit benches |
-| `make saturated-eco` | release 1.3's ECO on the eco database, in steps under build/saturated/ (patch, then repair rounds), kept as build/saturated/final/ |
-| `make saturated-views`, `make saturated-views-commit SATURATED_VIEWS_RUN=NAME` | the ECO database's views in build/saturated/views/, and their copies in views/saturated/ |
-| `make signoff-saturated`, `make saturated-checks` | `signoff` on the ECO's configuration and the own checks on its database, chain report, patched RTL and patched synthesis |
 | `runs/stage_hashes.sh [BUILD]` | prints the content hash of each stage's output in a build folder, to compare two builds with diff |
 | `runs/port_timing.py build/signoff/fansipan_vaa` | groups sign-off's port-path slacks by port group, as in the integration notes |
 
