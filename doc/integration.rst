@@ -5,18 +5,20 @@ Fansipan-VAA integration
 The SoC has one instance of ``fansipan_vaa``, a hard block with nine SRAM macros
 inside. It abuts the radar interconnect stop along its south edge and reaches the
 host of its register port on its west edge. RTL freeze was declared on the RTL of
-commit 02f6138, and the outline was fixed with it. The die measures 224.154 by
-104.490 um around a core of 219.834 by 100.170 um. The specification gives the
-design, and the interface document gives every port and register rule.
+commit 02f6138, and the outline was fixed with it. The RTL has changed since then for
+``STATUS.SATURATED`` and for the register port's read data under a cfg reset, but the
+outline has not. The die measures 224.154 by 104.490 um around a core of 219.834 by
+100.170 um. The specification gives the design, and the interface document gives every
+port and register rule.
 
-The figures in this note come from run eco-8, the post-route ECO (one round) of the
-release 1.2 flow (commit b80cad0), and from the whole sign-off run on its database and GDS
-(signoff-8 in the table of runs), which ended SIGNOFF PASS with 29 checks passed. Two
-builds of that flow from empty build folders gave the same files at every stage, so the
-figures hold for both. Setup passes by 25.5 ps at SS and hold by 13.0 ps at the worst
-corner (FF), and the project's own checks pass on the same database, the specification's
-clock budgets among them (see Insertion delay). The few figures that were not measured
-again on eco-8 are marked with their run.
+The figures in this note come from run eco-9, the post-route ECO (one round) of the
+release 1.3 build (RTL and flow of commit 658c753), and from the whole sign-off run on
+its database and GDS (signoff-9 in the table of runs), which ended SIGNOFF PASS with 29
+checks passed. Setup passes by 11.7 ps at SS and hold by 14.7 ps at the worst corner
+(FF). The project's own checks pass on the same database except one item of the clock
+tree check. The stream port registers miss the specification's 30 ps clock budget by
+0.01 ps, and the miss is listed in ``signoff/pending`` (see Insertion delay). The few
+figures that were not measured on eco-9 are marked with their run.
 
 Pins
 ----
@@ -59,7 +61,7 @@ alone. The specification includes the file in its section on pin placement, and
 
 Each south pin is an M5 shape 0.024 um wide and 0.192 um deep at the die edge. The
 pins are spread evenly over the core's width, about 1.548 um apart and rounded to the
-M5 tracks. In the LEF abstract of run eco-8, measured from the die's lower left
+M5 tracks. In the LEF abstract of run eco-9, measured from the die's lower left
 corner, the input stream runs from x = 3.708 um (``s_axis_tdata[0]``) to 116.700 um
 (``s_axis_tready``) and the output stream from 118.284 um (``m_axis_tdata[0]``) to
 220.428 um (``m_axis_tready``).
@@ -78,7 +80,7 @@ starts, with the register port above them and scan below.
    * - Group
      - Pins, top to bottom
      - Count
-     - y in run eco-8 (um)
+     - y in run eco-9 (um)
    * - register port
      - ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``[15]``, ``cfg_wdata[0]`` to
        ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
@@ -130,10 +132,11 @@ The chip balances its own tree against the block's insertion delay, the arrival 
 the clock at the block's registers after its clock pin. ``checks/clock_tree.tcl`` takes
 the rising edge at every register clock pin, midway between early and late arrival, and
 gives the mean, the earliest and the latest. The check drives each clock pin through the
-SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The rows are of run eco-8
-with sign-off's SPEF of signoff-8 at each corner (the FF rows with ``CORNER=FF``, which the
-check reports but does not judge). The Liberty models are timed without the driver, and give eco-8's earliest and
-latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin.
+SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The rows are of run eco-9
+with sign-off's SPEF of signoff-9 at each corner (the FF rows with ``CORNER=FF``, which the
+check reports but does not judge). The Liberty models are timed without the driver, and
+give eco-9's earliest and latest arrival as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -148,40 +151,46 @@ latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each cl
      - Max (ps)
    * - ``core_clk``
      - SS
-     - eco-8
-     - 4,292
-     - 254.8
-     - 228.6
-     - 309.8
+     - eco-9
+     - 4,301
+     - 276.0
+     - 220.9
+     - 315.7
    * - ``cfg_clk``
      - SS
-     - eco-8
+     - eco-9
      - 88
-     - 126.2
      - 123.4
-     - 131.7
+     - 120.1
+     - 127.0
    * - ``core_clk``
      - FF
-     - eco-8
-     - 4,292
-     - 177.3
-     - 156.9
-     - 221.0
+     - eco-9
+     - 4,301
+     - 196.7
+     - 154.1
+     - 231.3
    * - ``cfg_clk``
      - FF
-     - eco-8
+     - eco-9
      - 88
-     - 81.1
-     - 78.8
-     - 84.5
+     - 79.6
+     - 76.9
+     - 82.5
 
-On eco-8 the mean ``core_clk`` insertion at SS meets the block's own target of 300 ps,
-and the stream port registers lie from -22.7 to +20.8 ps of that mean, inside the 30 ps
-that the specification allows. Sign-off's own port-skew item, against 50 ps, passes with
-22.6 ps. At FF the port registers lie from -17.6 to +15.0 ps of the mean. The check
-judges its limits at SS only. On eco-7 the latest registers at SS (309.8 ps, as on
-eco-8) were the ungated trunk-register leaves, which carry no port register; which
-registers are latest was not read again on eco-8.
+On eco-9 the mean ``core_clk`` insertion at SS meets the block's own target of 300 ps.
+The 436 stream port registers lie from -17.9 to +30.0 ps of that mean. The latest of them, ``output_packer/entries[0].shifted[3]``, is
+30.01 ps after the mean, so it misses the 30 ps that the specification allows by
+0.01 ps. This miss is an open item in ``signoff/pending``. The output packer's port
+registers hang on ``port_clock_early_0`` to ``port_clock_early_5``, the copies of tree
+buffers that the clock tree stage makes for late port registers, and that stage had
+already warned after its three late passes. Sign-off's own port-skew item, against
+50 ps, passes with 38.0 ps. The 84 ``cfg_clk`` port registers lie from -3.4 to +3.6 ps
+of their mean. At FF the stream port registers lie from -9.9 to +15.2 ps of the mean
+and the ``cfg_clk`` port registers from -2.7 to +2.9 ps. The registers at the latest
+``core_clk`` arrival (315.7 ps at SS) were not identified on eco-9. The check also
+lists the clock pins of the nine SRAM macros, which at SS arrive 3.7 to 29.7 ps before
+the ``core_clk`` mean.
 
 Port timing
 -----------
@@ -196,8 +205,8 @@ port has 2.0 ns outside the block in each direction on ``cfg_clk``. Hold is chec
 with 0 ps outside. The block is timed with its inputs driven by
 ``BUFx4_ASAP7_75t_R`` and its outputs loaded with 4 fF.
 
-The table gives the worst slack of the port paths in ``func`` mode of run eco-8, from
-the timing tables of sign-off run signoff-8 (``timing/func/SS`` and ``timing/func/FF``
+The table gives the worst slack of the port paths in ``func`` mode of run eco-9, from
+the timing tables of sign-off run signoff-9 (``timing/func/SS`` and ``timing/func/FF``
 in its output folder), grouped by port by ``runs/port_timing.py``. Those tables hold the
 worst path to each endpoint, so a port path that is no endpoint's worst is not seen. On
 run eco-3 a separate OpenROAD session that searched the paths from and to each group
@@ -218,35 +227,37 @@ later runs.
    * - stream inputs (``s_axis_*``, ``m_axis_tready``)
      - 74
      - 380 ps
-     - 51.3
-     - 283.6
-     - 56.4
-     - 13.0
+     - 11.7
+     - 240.2
+     - 68.6
+     - 19.8
    * - stream outputs (``m_axis_*``, ``s_axis_tready``)
      - 67
      - 420 ps
-     - 161.6
-     - 339.0
-     - 115.0
-     - 56.1
+     - 133.4
+     - 309.3
+     - 109.3
+     - 53.0
    * - register port inputs
      - 50
      - 2.0 ns
-     - 1,642.6
-     - 1,745.4
-     - 53.5
-     - 15.8
+     - 1,663.7
+     - 1,755.6
+     - 42.8
+     - 15.4
    * - register port outputs
      - 33
      - 2.0 ns
-     - 1,636.7
-     - 1,753.1
-     - 102.8
-     - 49.4
+     - 1,610.4
+     - 1,740.8
+     - 84.8
+     - 41.0
 
-The tightest port is ``m_axis_tready`` at SS, with 51.3 ps left on its path to the
-output packer's entries. At FF the tightest hold is 13.0 ps, on ``s_axis_tdata[50]``. The stop must therefore keep its
-path to that pin within the 380 ps budget.
+The tightest port is ``m_axis_tready`` at SS. Its path into
+``output_packer/entries[1].shifted[62]`` has 11.7 ps left, and it is the block's worst
+setup path, so the stop must deliver that pin within the 380 ps budget. The tightest
+hold is 15.4 ps at FF on ``cfg_req``, and on the streams 19.8 ps at FF on
+``s_axis_tdata[46]``.
 
 Power
 -----
@@ -256,9 +267,10 @@ Supply pins and grid
 
 ``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each has ten
 vertical pins 1.6 um wide at a pitch of 21.6 um, over the core's height from y =
-2.151 to 102.339 um. In the LEF abstract of run eco-8 the first pair lies at x =
-6.36 um (``VSS``) and 9.56 um (``VDD``). The LEF abstract blocks M9, as every other layer, over the extent of the
-block's shapes, so the chip's grid meets the block only on these pins.
+2.151 to 102.339 um. In the LEF abstract of run eco-9 the first pair lies at x =
+6.36 um (``VSS``) and 9.56 um (``VDD``). The LEF abstract blocks M9, as every other
+layer, over the extent of the block's shapes, so the chip's grid meets the block only
+on these pins.
 
 .. list-table::
    :header-rows: 1
@@ -286,28 +298,29 @@ IR drop
 The block's share of the static IR drop is 3% of the supply on each rail, from its
 M9 pins to the farthest cell, judged at the typical corner (0.7 V), that is 21 mV.
 The chip's own grid drop up to those pins adds to it, so the chip must hold its
-share of the total below the chip's limit less these 3%. In sign-off run signoff-8
-on eco-8, with ideal supplies on the ten M9 pins of each net and the power below, the
-drop was 2.98% (20.9 mV) on ``VDD`` at grid plane 4 and 2.95% (20.7 mV) on ``VSS``
-at grid plane 1. Both figures are estimates, because they rest on the power of the
-SRAM macros, and they count 3 mW for each of the seven ``fakeram7_256x32`` instances
-(see Power on the workload), so each of the six grid planes is counted 1 mW above its
-2 mW. The drop with 2 mW per plane was not measured on eco-8; on eco-7, whose layout
-differs slightly, it was 2.49% on ``VDD`` and 2.47% on ``VSS``, and with 3 mW per
-instance 2.98% and 2.95%.
+share of the total below the chip's limit less these 3%. In sign-off run signoff-9
+on eco-9, with ideal supplies on the ten M9 pin shapes of each net and the power below,
+the drop was 2.985% (20.9 mV) on ``VDD`` at ``grid_writer/planes[4].plane_sram/macro``
+and 2.957% (20.7 mV) on ``VSS`` at ``grid_writer/planes[1].plane_sram/macro``. Both
+figures are estimates, because they rest on the power of the SRAM macros, and they
+count 3 mW for each of the seven ``fakeram7_256x32`` instances (see Power on the
+workload), so each of the six grid planes is counted 1 mW above its 2 mW. The drop with
+2 mW per plane was not measured on eco-9. On eco-7, a layout of release 1.1, 2 mW per
+plane gave 2.49% on ``VDD`` and 2.47% on ``VSS``.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check of run eco-8 (signoff-8) gives 67.7 mW at TT on the
-testbench's workload run, with the activity of the final netlist in simulation and sign-off's parasitics.
+Sign-off's power check of run eco-9 (signoff-9) gives 67.43 mW at TT on the
+testbench's workload run, with the activity of the final netlist in simulation and
+sign-off's parasitics.
 It is an estimate, because each SRAM macro has only a typical Liberty view. The
 macros count that view's power plus the locked allowance of 3 mW for every instance
 of each master. Sign-off adds macro power by master, and ``fakeram7_256x32`` serves
 both the six grid planes (2 mW each in the specification) and the cosine/sine table
 (3 mW), so the allowance counts each plane 1 mW high: 27 mW in all, against 21 mW at
-2 mW per plane and 3 mW per table. Of the total, 33.20 mW is internal, 6.18 mW
-switching and 1.33 mW leakage power from the Liberty views, and the remaining 27.0 mW
+2 mW per plane and 3 mW per table. Of the total, 32.96 mW is internal, 6.16 mW
+switching and 1.31 mW leakage power from the Liberty views, and the remaining 27.0 mW
 is that allowance for the macros. Run eco-7 (signoff-7), with 2 mW for every
 ``fakeram7_256x32`` instance, read 60.7 mW.
 
@@ -315,22 +328,22 @@ is that allowance for the macros. Run eco-7 (signoff-7), with 2 mW for every
    :header-rows: 1
    :widths: 50 50
 
-   * - Group (run eco-8, TT)
+   * - Group (run eco-9, TT)
      - Power (mW)
    * - clock network
-     - 3.31
+     - 3.19
    * - registers
-     - 2.57
+     - 2.52
    * - combinational logic
-     - 9.37
+     - 9.27
    * - SRAM macros
-     - 52.46
+     - 52.45
    * - total
-     - 67.71
+     - 67.43
 
 The figure averages over the steady-state window that the testbench marks, from
 46,530 to 48,322 ns of the 49.1 us workload run, while the block streams. The
-logic outside the macros takes 15.3 mW of it. The 47.8 mW of run eco-3 averaged over
+logic outside the macros takes 15.0 mW of it. The 47.8 mW of run eco-3 averaged over
 the whole run, most of which passes while the tables are loaded, so the two figures
 do not compare. Glitch power is not counted.
 
@@ -441,9 +454,9 @@ In ``shift`` both clocks run at 100 MHz, and the shift constraints time them in
 phase. Chain 0 passes from its last ``cfg_clk`` flop to its first ``core_clk`` flop
 through a lockup latch (``DLLx1``), clocked like that flop and transparent while
 ``cfg_clk`` is low. It holds the bit through the high half of the cycle, so a
-``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-8 the
-scan shift simulation passed on all 16 chains, both with the clocks in phase and
-with ``core_clk`` 2.5 ns late. Every scan flop
+``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-9 the
+scan shift simulation passed all 34 of its items, which include every one of the 16
+chains both with the clocks in phase and with ``core_clk`` 2.5 ns late. Every scan flop
 passes its data on its inverted output, and the chains hold only buffers and the
 latch besides, so a chain of odd length (273 flops) returns its input inverted.
 
@@ -500,16 +513,14 @@ Committed copies
 ~~~~~~~~~~~~~~~~
 
 ``views/`` holds the LEF abstract and the two Liberty models, which integration reads
-first. ``make views-commit VIEWS_RUN=eco-8`` (with the run's name) builds the views,
+first. ``make views-commit VIEWS_RUN=eco-9`` (with the run's name) builds the views,
 runs ``make check-views`` and copies those three files into ``views/``. The first
 two lines of each copy name the run, the source database and the command that built
 it, and nothing that changes between identical builds. The copies now in ``views/``
-are of run eco-8 (build A of release 1.2), and ``make check-views`` passed all 15 of
-its items on them. Sign-off's rebuilt check compares them with a fresh build in
-``build/views/``, the LEF word for word and the Liberty figures within 1% or 0.5 ps.
-That check was part of sign-off run signoff-8, on build B, whose views had been built
-from another empty build folder, and passed on all three files; the two builds' views
-were also the same files byte for byte.
+are of run eco-9, and ``make check-views`` passed all 15 of its items on them.
+Sign-off's rebuilt check compares them with a fresh build in ``build/views/``, the LEF
+word for word and the Liberty figures within 1% or 0.5 ps. In sign-off run signoff-9
+it found all three files equal to the build's views.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -564,50 +575,63 @@ model's.
 Release 1.3
 -----------
 
-Release 1.3 adds ``STATUS.SATURATED`` (bit 12, write 1 to clear) as a functional ECO on
-the layout of release 1.2. Pins, pin order, outline, placement and clock tree of release
-1.2 stay, and only the new logic was added, placed and routed. Ports, latencies,
-throughput and every other register are unchanged, so a chip that reads release 1.2's
-views needs no change besides the new views, and software sees bit 12, which release
-1.2 reads as 0.
+Release 1.3 is a new layout of the whole block from RTL, run eco-9 on the RTL and flow
+of commit 658c753. It was built once, from an empty build folder, with ``make eco
+THREADS=8``. The RTL adds ``STATUS.SATURATED`` (bit 12, write 1 to clear), which release
+1.2 reads as 0. It also mends the register port's read data under a cfg reset. The read
+data hold register now has no reset, so a read that is acknowledged at the 1st
+``cfg_clk`` edge after ``cfg_rst_n`` falls carries its value, where release 1.2 could
+return 0 (interface document, sections Saturation flag and Resets).
 
-The two releases are two sign-off configurations of one repository:
+Pins, pin order, outline and port budgets are those of release 1.2. The block was placed
+and routed again, so every view changes, and a chip that took release 1.2's views must
+take the new LEF abstract, Liberty models, netlist, GDS and SPEF. The new Liberty models
+were not compared with release 1.2's entry by entry. The port slacks of release 1.3 are
+those under Port timing.
+
+The post-route ECO of eco-9 added 4 slew buffers on 3 nets and 23 hold buffers, and
+its routing ended with 0 violations. Release 1.2 signed off with 25.5 ps of setup at SS
+and 13.0 ps of hold at FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 40 30 30
 
-   * - Release
-     - Configuration
-     - Database
-     - Committed views
-   * - 1.2
-     - ``signoff/fansipan_vaa.toml``
-     - ``build/flow/eco/`` (``make eco``)
-     - ``views/``
-   * - 1.3
-     - ``signoff/fansipan_vaa_saturated.toml``
-     - ``build/saturated/final/`` (``make saturated-eco``)
-     - ``views/saturated/``
+   * - Figure
+     - Release 1.2 (eco-8, signoff-8)
+     - Release 1.3 (eco-9, signoff-9)
+   * - clock slew at TT (limit 60 ps)
+     - 50.5 ps
+     - 42.6 ps
+   * - signal slew, worst (limit 0.32 ns)
+     - 0.273 ns (FF)
+     - 0.286 ns (FF, ``window/_21477_/A``)
+   * - cell area
+     - 7,843.4 um2
+     - 7,803.1 um2
+   * - wire length
+     - 378,931 um
+     - 379,413 um
+   * - logic cells (sign-off's count)
+     - 48,951
+     - 48,943
+   * - scan flops
+     - 4,370
+     - 4,379
+   * - chains of 274 flops
+     - 0 and 1
+     - 0 to 10
+   * - chains of 273 flops
+     - 2 to 15
+     - 11 to 15
 
-The ECO adds 2,695 copied gates and nine scan flops, plus the repair's buffers, and
-removes 13 cells of the old read-data cone of bit 12. The nine flops are on core_clk,
-five of them behind the clock gates of their pipeline stages. None is a stream port
-register, so the port timing of the views moves only as far as the routing of the
-changed nets moves it. The scan chains keep their ports and order, and chains 0 to 10 now
-hold 274 flops and chains 11 to 15 hold 273, so a chain's length changes from 273 to 274
-on chains 2 to 10. Chains 0 and 1 still hold 274.
+The scan ports are unchanged, and chains 2 to 10 each hold one flop more than in
+release 1.2.
 
-The views in ``views/saturated/`` are of run saturated-1, built by ``make
-saturated-views-commit SATURATED_VIEWS_RUN=saturated-1``, and ``make check-views`` passed
-its 15 items on them. That database is not signed off: one M2 spacing violation at a pin
-of the gap table is still open. On it setup at SS has +1.4 ps left (release 1.2: +25.5 ps)
-and hold at FF +15.3 ps (release 1.2: +13.0 ps). Held against release 1.2's models
-entry by entry, the largest change outside the scan ports is the clock-to-output of
-``m_axis_tvalid``, 37.5 ps longer at SS (815.3 against 777.9 ps in one table entry) and
-16.1 ps at FF, and the scan outputs move by up to 38.1 ps. The cause of the
-``m_axis_tvalid`` change was not traced. The model's area grows from 12,460.5 to 12,785.7 um2. The run record (runs/saturated_eco.rst) gives the cells by unit,
-the clock leaf and chain place of each new flop, and timing before and after.
+``STATUS.SATURATED`` was first added by a functional ECO on release 1.2's layout, with
+its scripts and patches in ``eco/`` and its own configuration
+``signoff/fansipan_vaa_saturated.toml``. That ECO runs at commit cbe2e7c and is no longer
+part of the build. Its database (run saturated-1) was not released.
 
 Limitations
 -----------

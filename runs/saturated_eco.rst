@@ -1,6 +1,9 @@
 Functional ECO of release 1.3 (run saturated-1)
 ===============================================
 
+This ECO was not released. Release 1.3 lays the block out again from RTL that holds the same
+change (runs/release_1_3.rst), and the ECO's scripts run at commit cbe2e7c.
+
 Run saturated-1 adds ``STATUS.SATURATED`` to the routed database of release 1.2
 (``build/flow/eco/fansipan_vaa.odb`` of eco-8, whose 37 stage hashes equal build A of
 runs/release_1_2_hashes.txt) with ``make saturated-eco`` at 8 threads. The patched RTL
