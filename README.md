@@ -221,8 +221,8 @@ The test command is `make test`, which CI (.ci/run) calls after installing what 
 runs the model tests, the check of the generated cases, the documents' check, the unit
 benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its sanity assertions, `signoff run --early` on that database,
-and the floorplan and scan check. A CI run (.ci/run from a fresh clone with an empty HOME) on a
-tree equal to that of commit 155ea07 passed all 8 sections in 1,013 s.
+and the floorplan and scan check. A CI run (.ci/run from a fresh clone with an empty HOME) on
+commit 54be52a passed all 8 sections in 1,013 s.
 
 | command | what it does |
 | --- | --- |
