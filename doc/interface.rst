@@ -254,7 +254,8 @@ follows it. Exactly one of the four state bits of ``STATUS`` is 1.
      - as in RUNNING until the cell in progress has ended, then low
      - IDLE once all is drained. With the last output beat accepted at edge L,
        IDLE is registered at edge L + 2. The dropped beats of a long cell or a
-       discarded fragment can end later, and IDLE then comes at T + 2 or T + 13,
+       discarded fragment can end later. IDLE then comes at T + 2 after the
+       dropped beats of a long cell and at T + 13 after a discarded fragment,
        with T the edge that accepts their ``s_axis_tlast``. IDLE is never
        registered before edge P + 4, with P the edge that starts the cycle in
        which the write of ``ENABLE`` = 0 is performed.
@@ -642,10 +643,10 @@ edge, and from there ``s_axis_tready`` and ``m_axis_tvalid`` (core) or ``cfg_ack
 (cfg) are held low. No transfer completes on that domain's ports from the 3rd edge,
 while transfers at the 1st or 2nd edge may still complete. A cfg reset also clears
 ``cfg_rdata`` to 0 at the 3rd ``cfg_clk`` edge. At the 1st and 2nd edges
-``cfg_rdata`` holds its last value or takes the value of a read whose acknowledge
-the reset hides, and the choice is free. After the pin rises, the synchronized
-reset is released at the 2nd rising edge, and the ports stay quiet until the logic
-asks again. In ``test_mode`` each synchronized reset follows its pin directly.
+``cfg_rdata`` holds its last value or takes what the access whose acknowledge the
+reset hides returns (its read value, or zero for a write), and the choice is free.
+After the pin rises, the synchronized reset is released at the 2nd rising edge, and
+the ports stay quiet until the logic asks again. In ``test_mode`` each synchronized reset follows its pin directly.
 
 .. list-table::
    :header-rows: 1
