@@ -22,6 +22,11 @@ set early_limit -20.0
 set late_limit 16.0
 set copy_late_limit 23.5
 set late_passes 3
+# Masters that a driver of the late step's copies may be sized to, weakest
+# first: each list holds one family of the same function and pins.
+set copy_feed_sizes [list \
+    [lmap size {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {string cat $size _ASAP7_75t_$clock_vt}] \
+    [lmap size {BUFx12 BUFx12f BUFx16f BUFx24} {string cat $size _ASAP7_75t_$clock_vt}]]
 
 # Repair margins, derived in the specification's budgets
 set setup_margin 15
@@ -405,6 +410,80 @@ set late_index 0
 # estimate, at most late_passes times, for the registers still on the tree's
 # own leaves. A register on a copy is not moved again: a second move loaded
 # the upper nets so much that others reached +46 ps (run cts-7a).
+#
+# The copies load the net that feeds their parent, and so its driver. In run
+# cts-9 one pass hung six BUFx16f copies, 70 um apart, on the ICGx4 of an
+# output packer entry, whose registers on the copies then arrived at up to
+# +32.5 ps, against +30.2 ps on their leaves before the move. Each driver of
+# a net that gains copies is therefore sized, within its family of
+# copy_feed_sizes, to the weakest master at which the registers on its
+# copies meet copy_late_limit and no port register falls below early_limit,
+# or else to the master that gives its copies the earliest latest register.
+# On the database of run cts-9, ICGx6p67DC brought that gate's copies to
+# +16.1 ps and the port registers to -19.4..+16.1 ps.
+proc size_copy_feed {feed_name} {
+    global block copy_feed_sizes copy_late_limit early_limit
+    set feed [$block findNet $feed_name]
+    set driver ""
+    foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        puts "cts: copies on $feed_name have no driver to size"
+        return
+    }
+    set current [[$driver getMaster] getName]
+    set sizes {}
+    foreach family $copy_feed_sizes {
+        set at [lsearch -exact $family $current]
+        if {$at >= 0} {
+            set sizes [lrange $family $at end]
+        }
+    }
+    if {[llength $sizes] == 0} {
+        puts "cts: driver [$driver getName] of copies is a $current, which has no larger size listed"
+        return
+    }
+    set copy_nets {}
+    foreach iterm [$feed getITerms] {
+        set inst [$iterm getInst]
+        if {[string match port_clock_early_* [$inst getName]] && [$iterm isInputSignal]} {
+            lappend copy_nets [[$inst findITerm Y] getNet]
+        }
+    }
+    set chosen ""
+    set best ""
+    foreach size $sizes {
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set copy_latest -1000.0
+        set earliest 1000.0
+        foreach entry [port_register_offsets ss] {
+            lassign $entry pin offset
+            set earliest [expr {min($earliest, $offset)}]
+            if {[lsearch -exact $copy_nets [[sta::sta_to_db_pin $pin] getNet]] >= 0} {
+                set copy_latest [expr {max($copy_latest, $offset)}]
+            }
+        }
+        puts [format "cts: %s as %s: its copies' latest port register %+.1f ps, earliest port register %+.1f ps" \
+            [$driver getName] $size $copy_latest $earliest]
+        if {$best eq "" || $copy_latest < [lindex $best 1]} {
+            set best [list $size $copy_latest]
+        }
+        if {$copy_latest <= $copy_late_limit && $earliest >= $early_limit} {
+            set chosen $size
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        set chosen [lindex $best 0]
+    }
+    $driver swapMaster [[ord::get_db] findMaster $chosen]
+    puts "cts: driver [$driver getName] of [llength $copy_nets] copies sized from $current to $chosen"
+}
+
 for {set pass 1} {$pass <= $late_passes} {incr pass} {
     estimate_parasitics -placement
     set late [dict create]
@@ -440,9 +519,13 @@ for {set pass 1} {$pass <= $late_passes} {incr pass} {
     if {[dict size $late] == 0} break
     set pass_moves 0
     set pass_first $late_index
+    set pass_feeds {}
     dict for {parent_name registers} $late {
         set parent [$block findInst $parent_name]
         set feed [[$parent findITerm A] getNet]
+        if {[lsearch -exact $pass_feeds [$feed getName]] < 0} {
+            lappend pass_feeds [$feed getName]
+        }
         set groups {}
         foreach register [lsort -integer -index 0 $registers] {
             lassign $register register_x register_y
@@ -487,23 +570,28 @@ for {set pass 1} {$pass <= $late_passes} {incr pass} {
     }
     incr late_moves $pass_moves
     puts "cts: late pass $pass moved $pass_moves port registers onto [expr {$late_index - $pass_first}] copies"
+    foreach feed_name $pass_feeds {
+        size_copy_feed $feed_name
+    }
 }
 puts "cts: $late_moves late port registers moved one buffer up their tree, onto $late_index copies of its buffers"
 estimate_parasitics -placement
 set copy_latest -1000.0
 set leaf_latest -1000.0
+set earliest 1000.0
 foreach entry [port_register_offsets ss] {
     lassign $entry pin offset
+    set earliest [expr {min($earliest, $offset)}]
     if {[string match port_clock_early_net_* [[[sta::sta_to_db_pin $pin] getNet] getName]]} {
         set copy_latest [expr {max($copy_latest, $offset)}]
     } else {
         set leaf_latest [expr {max($leaf_latest, $offset)}]
     }
 }
-puts [format "cts: latest port registers %+.1f ps on the tree's leaves (limit %+.1f), %+.1f ps on copies (limit %+.1f)" \
-    $leaf_latest $late_limit $copy_latest $copy_late_limit]
-if {$leaf_latest > $late_limit || $copy_latest > $copy_late_limit} {
-    puts "cts: warning: late port registers above their limit after $late_passes passes"
+puts [format "cts: latest port registers %+.1f ps on the tree's leaves (limit %+.1f), %+.1f ps on copies (limit %+.1f), earliest %+.1f ps (limit %+.1f)" \
+    $leaf_latest $late_limit $copy_latest $copy_late_limit $earliest $early_limit]
+if {$leaf_latest > $late_limit || $copy_latest > $copy_late_limit || $earliest < $early_limit} {
+    error "cts: port registers outside their limits after the late step"
 }
 detailed_placement
 estimate_parasitics -placement
