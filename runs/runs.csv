@@ -68,3 +68,8 @@ final-9,658c753,2026-12-24,fill and GDS,18.5,0.0,10.5 (SS) / -8.5 (FF),0,0,22021
 eco-9,658c753,2026-12-24,post-route ECO (one round),19.7,0.0,33.6 (SS) / 14.7 (FF),,0,22021,,4 slew buffers in 3 nets and 23 hold buffers; 27 cells changed; 18 nets ending on a pin at a GCell line rerouted; 176 nets unrouted; routed on the first attempt (927 512 503 11 4 0); 51 minutes; views checked (15 passed) and committed
 signoff-9,84a4b4a,2026-12-24,whole sign-off run on eco-9 (recorded),11.7,0.0,+14.7 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; IR 2.985% / 2.957%; power 67.43 mW; clock slew at TT 42.6 ps; own checks pass except the clock tree check: stream port registers -17.9 to +30.0 ps of the 276.0 ps mean (+30.01 ps against 30; signoff/pending)
 release-1.3,1ca4e2a,2026-12-24,signoff --release on eco-9,11.7,0.0,+14.7 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; rebuilt 3 of 3 and record 18 of 18; one build only; the own clock tree check's port-register item open
+cts-10,de11c4a,2026-12-24,clock tree,12.6,0.0,30.1 (SS) / 11.8 (FF),,,22021,62661,388 s; late pass 1 moved 65 output packer registers onto 6 copies; their clock gate sized from ICGx4 to ICGx5p33DC (copies +32.5 to +20.6 ps); port registers -19.5 to +20.6 ps of the 279.2 ps mean (leaves +15.1)
+groute-10,de11c4a,2026-12-24,global route,6.5,0.0,39.2 (SS) / 18.4 (FF),0,,22021,65065,864 s; 482453 um of global wire
+droute-10,de11c4a,2026-12-24,detailed route,,,,0,0,22021,,nine router iterations to 0 violations (21578 4114 3481 188 17 3 2 2 0); 84 minutes at 8 threads
+final-10,de11c4a,2026-12-24,fill and GDS,18.5,0.0,34.8 (SS) / 8.8 (FF),0,0,22021,,flow's own extraction; checks/clock_tree.tcl with sign-off's extraction of this database: stream port registers -18.6 to +17.9 ps of the 274.2 ps mean
+eco-10,de11c4a,2026-12-25,post-route ECO (one round),18.6,0.0,35.7 (SS) / 13.7 (FF),,0,22021,,7 slew buffers in 6 nets and 6 hold buffers; 13 cells changed; 18 nets ending on a pin at a GCell line rerouted; 132 nets unrouted; routed on the first attempt (899 511 501 6 0); 49 minutes; views checked (15 passed) and committed
