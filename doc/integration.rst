@@ -11,14 +11,13 @@ outline has not. The die measures 224.154 by 104.490 um around a core of 219.834
 100.170 um. The specification gives the design, and the interface document gives every
 port and register rule.
 
-The figures in this note come from run eco-9, the post-route ECO (one round) of the
-release 1.3 build (RTL and flow of commit 658c753), and from the whole sign-off run on
-its database and GDS (signoff-9 in the table of runs), which ended SIGNOFF PASS with 29
-checks passed. Setup passes by 11.7 ps at SS and hold by 14.7 ps at the worst corner
-(FF). The project's own checks pass on the same database except one item of the clock
-tree check. The stream port registers miss the specification's 30 ps clock budget by
-0.01 ps, and the miss is listed in ``signoff/pending`` (see Insertion delay). The few
-figures that were not measured on eco-9 are marked with their run.
+The figures in this note come from run eco-10, the post-route ECO (one round) of the
+release 1.4 build (RTL of commit 658c753, flow of commit de11c4a), and from the whole
+sign-off run on its database and GDS (signoff-10 in the table of runs), which ended
+SIGNOFF PASS with 29 checks passed. Setup passes by 18.6 ps at SS and hold by 11.0 ps
+at the worst corner (FF). The project's own checks all pass on the same database, the
+specification's clock budgets among them (see Insertion delay). The few figures that
+were not measured on eco-10 are marked with their run.
 
 Pins
 ----
@@ -61,7 +60,7 @@ alone. The specification includes the file in its section on pin placement, and
 
 Each south pin is an M5 shape 0.024 um wide and 0.192 um deep at the die edge. The
 pins are spread evenly over the core's width, about 1.548 um apart and rounded to the
-M5 tracks. In the LEF abstract of run eco-9, measured from the die's lower left
+M5 tracks. In the LEF abstract of run eco-10, measured from the die's lower left
 corner, the input stream runs from x = 3.708 um (``s_axis_tdata[0]``) to 116.700 um
 (``s_axis_tready``) and the output stream from 118.284 um (``m_axis_tdata[0]``) to
 220.428 um (``m_axis_tready``).
@@ -80,7 +79,7 @@ starts, with the register port above them and scan below.
    * - Group
      - Pins, top to bottom
      - Count
-     - y in run eco-9 (um)
+     - y in run eco-10 (um)
    * - register port
      - ``cfg_req``, ``cfg_write``, ``cfg_addr[0]`` to ``[15]``, ``cfg_wdata[0]`` to
        ``[31]``, ``cfg_ack``, ``cfg_rdata[0]`` to ``[31]``
@@ -132,10 +131,10 @@ The chip balances its own tree against the block's insertion delay, the arrival 
 the clock at the block's registers after its clock pin. ``checks/clock_tree.tcl`` takes
 the rising edge at every register clock pin, midway between early and late arrival, and
 gives the mean, the earliest and the latest. The check drives each clock pin through the
-SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The rows are of run eco-9
-with sign-off's SPEF of signoff-9 at each corner (the FF rows with ``CORNER=FF``, which the
-check reports but does not judge). The Liberty models are timed without the driver, and
-give eco-9's earliest and latest arrival as ``min_clock_tree_path`` and
+SDC's ``BUFx4_ASAP7_75t_R``, whose own delay is included. The rows are of run eco-10
+with sign-off's SPEF of signoff-10 at each corner (the FF rows with ``CORNER=FF``,
+which the check reports but does not judge). The Liberty models are timed without the
+driver, and give eco-10's earliest and latest arrival as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin.
 
 .. list-table::
@@ -151,46 +150,49 @@ give eco-9's earliest and latest arrival as ``min_clock_tree_path`` and
      - Max (ps)
    * - ``core_clk``
      - SS
-     - eco-9
+     - eco-10
      - 4,301
-     - 276.0
-     - 220.9
-     - 315.7
+     - 274.6
+     - 220.1
+     - 312.4
    * - ``cfg_clk``
      - SS
-     - eco-9
+     - eco-10
      - 88
-     - 123.4
-     - 120.1
+     - 123.0
+     - 119.5
      - 127.0
    * - ``core_clk``
      - FF
-     - eco-9
+     - eco-10
      - 4,301
-     - 196.7
-     - 154.1
-     - 231.3
+     - 195.3
+     - 153.1
+     - 228.2
    * - ``cfg_clk``
      - FF
-     - eco-9
+     - eco-10
      - 88
-     - 79.6
-     - 76.9
-     - 82.5
+     - 79.3
+     - 76.4
+     - 82.2
 
-On eco-9 the mean ``core_clk`` insertion at SS meets the block's own target of 300 ps.
-The 436 stream port registers lie from -17.9 to +30.0 ps of that mean. The latest of them, ``output_packer/entries[0].shifted[3]``, is
-30.01 ps after the mean, so it misses the 30 ps that the specification allows by
-0.01 ps. This miss is an open item in ``signoff/pending``. The output packer's port
-registers hang on ``port_clock_early_0`` to ``port_clock_early_5``, the copies of tree
-buffers that the clock tree stage makes for late port registers, and that stage had
-already warned after its three late passes. Sign-off's own port-skew item, against
-50 ps, passes with 38.0 ps. The 84 ``cfg_clk`` port registers lie from -3.4 to +3.6 ps
-of their mean. At FF the stream port registers lie from -9.9 to +15.2 ps of the mean
-and the ``cfg_clk`` port registers from -2.7 to +2.9 ps. The registers at the latest
-``core_clk`` arrival (315.7 ps at SS) were not identified on eco-9. The check also
-lists the clock pins of the nine SRAM macros, which at SS arrive 3.7 to 29.7 ps before
-the ``core_clk`` mean.
+On eco-10 the mean ``core_clk`` insertion at SS meets the block's own target of
+300 ps. The 436 stream port registers lie from -19.1 to +17.7 ps of that mean, within
+the 30 ps that the specification allows. The earliest of them is
+``ingress/beat_data[59]`` and the latest ``output_packer/entries[0].shifted[55]``.
+Sixty-five output packer port registers, among them the latest, hang on
+``port_clock_early_0`` to ``port_clock_early_5``. These are copies of a tree buffer that
+the clock tree stage makes for port registers that would otherwise arrive late. They
+are driven by the clock gate of output packer entry 1, which that stage sized for their
+load. Sign-off's own port-skew item, against 50 ps, passes with 36.7 ps. The 84
+``cfg_clk`` port registers lie from -3.6 to +4.0 ps of their mean. At FF the stream
+port registers lie from -11.5 to +8.5 ps of the mean and the ``cfg_clk`` port
+registers from -2.9 to +2.9 ps. The latest ``core_clk`` arrival (312.4 ps at SS) is at
+``window/read_trees[0].node[3330]``, a register of the window's read trees. The check
+does not name it, and it was found by a query in a timing session set up as the
+check's. The check also lists the clock pins of the nine SRAM macros, which at SS
+arrive 4.9 to 30.9 ps before the ``core_clk`` mean.
 
 Port timing
 -----------
@@ -205,8 +207,8 @@ port has 2.0 ns outside the block in each direction on ``cfg_clk``. Hold is chec
 with 0 ps outside. The block is timed with its inputs driven by
 ``BUFx4_ASAP7_75t_R`` and its outputs loaded with 4 fF.
 
-The table gives the worst slack of the port paths in ``func`` mode of run eco-9, from
-the timing tables of sign-off run signoff-9 (``timing/func/SS`` and ``timing/func/FF``
+The table gives the worst slack of the port paths in ``func`` mode of run eco-10, from
+the timing tables of sign-off run signoff-10 (``timing/func/SS`` and ``timing/func/FF``
 in its output folder), grouped by port by ``runs/port_timing.py``. Those tables hold the
 worst path to each endpoint, so a port path that is no endpoint's worst is not seen. On
 run eco-3 a separate OpenROAD session that searched the paths from and to each group
@@ -227,37 +229,38 @@ later runs.
    * - stream inputs (``s_axis_*``, ``m_axis_tready``)
      - 74
      - 380 ps
-     - 11.7
-     - 240.2
-     - 68.6
-     - 19.8
+     - 55.3
+     - 243.9
+     - 56.0
+     - 12.0
    * - stream outputs (``m_axis_*``, ``s_axis_tready``)
      - 67
      - 420 ps
-     - 133.4
-     - 309.3
-     - 109.3
-     - 53.0
+     - 145.1
+     - 313.0
+     - 112.2
+     - 55.0
    * - register port inputs
      - 50
      - 2.0 ns
-     - 1,663.7
-     - 1,755.6
-     - 42.8
-     - 15.4
+     - 1,664.4
+     - 1,755.9
+     - 42.2
+     - 15.0
    * - register port outputs
      - 33
      - 2.0 ns
-     - 1,610.4
-     - 1,740.8
-     - 84.8
-     - 41.0
+     - 1,608.6
+     - 1,740.1
+     - 84.3
+     - 40.7
 
-The tightest port is ``m_axis_tready`` at SS. Its path into
-``output_packer/entries[1].shifted[62]`` has 11.7 ps left, and it is the block's worst
-setup path, so the stop must deliver that pin within the 380 ps budget. The tightest
-hold is 15.4 ps at FF on ``cfg_req``, and on the streams 19.8 ps at FF on
-``s_axis_tdata[46]``.
+The tightest port for setup is ``m_axis_tready`` at SS, with 55.3 ps left on its path
+into ``output_packer/entries[2].shifted[53]``. The block's worst setup path lies inside
+the predictor and touches no port. Of the ports in the table, the tightest hold is
+12.0 ps at FF on ``s_axis_tdata[46]``, and on the register port 15.0 ps at FF on
+``cfg_req``. The block's worst hold path starts at the scan input ``scan_in[6]``, which
+is also checked with 0 ps outside.
 
 Power
 -----
@@ -267,7 +270,7 @@ Supply pins and grid
 
 ``VDD`` and ``VSS`` are the block's only supply pins, both on M9. Each has ten
 vertical pins 1.6 um wide at a pitch of 21.6 um, over the core's height from y =
-2.151 to 102.339 um. In the LEF abstract of run eco-9 the first pair lies at x =
+2.151 to 102.339 um. In the LEF abstract of run eco-10 the first pair lies at x =
 6.36 um (``VSS``) and 9.56 um (``VDD``). The LEF abstract blocks M9, as every other
 layer, over the extent of the block's shapes, so the chip's grid meets the block only
 on these pins.
@@ -298,20 +301,20 @@ IR drop
 The block's share of the static IR drop is 3% of the supply on each rail, from its
 M9 pins to the farthest cell, judged at the typical corner (0.7 V), that is 21 mV.
 The chip's own grid drop up to those pins adds to it, so the chip must hold its
-share of the total below the chip's limit less these 3%. In sign-off run signoff-9
-on eco-9, with ideal supplies on the ten M9 pin shapes of each net and the power below,
+share of the total below the chip's limit less these 3%. In sign-off run signoff-10
+on eco-10, with ideal supplies on the ten M9 pin shapes of each net and the power below,
 the drop was 2.985% (20.9 mV) on ``VDD`` at ``grid_writer/planes[4].plane_sram/macro``
 and 2.957% (20.7 mV) on ``VSS`` at ``grid_writer/planes[1].plane_sram/macro``. Both
 figures are estimates, because they rest on the power of the SRAM macros, and they
 count 3 mW for each of the seven ``fakeram7_256x32`` instances (see Power on the
 workload), so each of the six grid planes is counted 1 mW above its 2 mW. The drop with
-2 mW per plane was not measured on eco-9. On eco-7, a layout of release 1.1, 2 mW per
+2 mW per plane was not measured on eco-10. On eco-7, a layout of release 1.1, 2 mW per
 plane gave 2.49% on ``VDD`` and 2.47% on ``VSS``.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check of run eco-9 (signoff-9) gives 67.43 mW at TT on the
+Sign-off's power check of run eco-10 (signoff-10) gives 67.41 mW at TT on the
 testbench's workload run, with the activity of the final netlist in simulation and
 sign-off's parasitics.
 It is an estimate, because each SRAM macro has only a typical Liberty view. The
@@ -319,7 +322,7 @@ macros count that view's power plus the locked allowance of 3 mW for every insta
 of each master. Sign-off adds macro power by master, and ``fakeram7_256x32`` serves
 both the six grid planes (2 mW each in the specification) and the cosine/sine table
 (3 mW), so the allowance counts each plane 1 mW high: 27 mW in all, against 21 mW at
-2 mW per plane and 3 mW per table. Of the total, 32.96 mW is internal, 6.16 mW
+2 mW per plane and 3 mW per table. Of the total, 32.95 mW is internal, 6.15 mW
 switching and 1.31 mW leakage power from the Liberty views, and the remaining 27.0 mW
 is that allowance for the macros. Run eco-7 (signoff-7), with 2 mW for every
 ``fakeram7_256x32`` instance, read 60.7 mW.
@@ -328,18 +331,18 @@ is that allowance for the macros. Run eco-7 (signoff-7), with 2 mW for every
    :header-rows: 1
    :widths: 50 50
 
-   * - Group (run eco-9, TT)
+   * - Group (run eco-10, TT)
      - Power (mW)
    * - clock network
      - 3.19
    * - registers
      - 2.52
    * - combinational logic
-     - 9.27
+     - 9.25
    * - SRAM macros
      - 52.45
    * - total
-     - 67.43
+     - 67.41
 
 The figure averages over the steady-state window that the testbench marks, from
 46,530 to 48,322 ns of the 49.1 us workload run, while the block streams. The
@@ -426,8 +429,8 @@ Modes and scan
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The 4,379 scan flops are
 stitched into the chains below, as ``flow/scan_stitch.tcl`` reports them in
-``build/flow/scan/chains.txt`` in the build behind run eco-9. The scan shift simulation
-of eco-9's database measured the same length on every chain.
+``build/flow/scan/chains.txt`` in the build behind run eco-10. The scan shift simulation
+of eco-10's database measured the same length on every chain.
 
 .. list-table::
    :header-rows: 1
@@ -454,7 +457,7 @@ In ``shift`` both clocks run at 100 MHz, and the shift constraints time them in
 phase. Chain 0 passes from its last ``cfg_clk`` flop to its first ``core_clk`` flop
 through a lockup latch (``DLLx1``), clocked like that flop and transparent while
 ``cfg_clk`` is low. It holds the bit through the high half of the cycle, so a
-``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-9 the
+``core_clk`` that arrives later than ``cfg_clk`` does not lose it. On run eco-10 the
 scan shift simulation passed all 34 of its items, which include every one of the 16
 chains both with the clocks in phase and with ``core_clk`` 2.5 ns late. Every scan flop
 passes its data on its inverted output, and the chains hold only buffers and the
@@ -513,13 +516,13 @@ Committed copies
 ~~~~~~~~~~~~~~~~
 
 ``views/`` holds the LEF abstract and the two Liberty models, which integration reads
-first. ``make views-commit VIEWS_RUN=eco-9`` (with the run's name) builds the views,
+first. ``make views-commit VIEWS_RUN=eco-10`` (with the run's name) builds the views,
 runs ``make check-views`` and copies those three files into ``views/``. The first
 two lines of each copy name the run, the source database and the command that built
 it, and nothing that changes between identical builds. The copies now in ``views/``
-are of run eco-9, and ``make check-views`` passed all 15 of its items on them.
+are of run eco-10, and ``make check-views`` passed all 15 of its items on them.
 Sign-off's rebuilt check compares them with a fresh build in ``build/views/``, the LEF
-word for word and the Liberty figures within 1% or 0.5 ps. In sign-off run signoff-9
+word for word and the Liberty figures within 1% or 0.5 ps. In sign-off run signoff-10
 it found all three files equal to the build's views.
 
 Building the views
@@ -548,10 +551,11 @@ outputs. Each model is therefore written in a session that loads only the
 libraries of its corner, together with the SRAMs' typical views.
 
 The driving cell of an input port is counted into every arc that starts there. On
-the clock ports that adds 10 to 30 ps at SS to every clock path of the model,
-which the chip counts a second time with its own clock driver. The models are
-therefore timed with ``build/views/work/model.sdc``, which the build makes from
-the project's SDC by deleting its ``set_driving_cell`` line. The build stops if
+the clock ports that adds about 9 ps (``core_clk``) and 24 ps (``cfg_clk``) at SS on
+run eco-10 to every clock path of the model, which the chip counts a second time with
+its own clock driver. The models are therefore timed with
+``build/views/work/model.sdc``, which the build makes from the project's SDC by
+deleting its ``set_driving_cell`` line. The build stops if
 the SDC has no such line or keeps one in another form.
 
 The order of a pin's timing groups can change between two runs on one database
@@ -572,66 +576,58 @@ model must carry the voltage and temperature of the kit's library of its corner,
 and every clock-to-output entry of the FF model must lie below 90% of the SS
 model's.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is a new layout of the whole block from RTL, run eco-9 on the RTL and flow
-of commit 658c753. It was built once, from an empty build folder, with ``make eco
-THREADS=8``. The RTL adds ``STATUS.SATURATED`` (bit 12, write 1 to clear), which release
-1.2 reads as 0. It also mends the register port's read data under a cfg reset. The read
-data hold register now has no reset, so a read that is acknowledged at the 1st
-``cfg_clk`` edge after ``cfg_rst_n`` falls carries its value, where release 1.2 could
-return 0 (interface document, sections Saturation flag and Resets).
+Release 1.4 is the layout of release 1.3's RTL (commit 658c753) with a mended clock
+tree stage (flow of commit de11c4a). The back end was run again on release 1.3's
+placement and scan chains, from the clock tree stage to the post-route ECO of run
+eco-10. The clock tree stage now sizes the driver of the buffer copies that it adds
+for late port registers (here the clock gate of output packer entry 1, from
+``ICGx4_ASAP7_75t_SL`` to ``ICGx5p33DC_ASAP7_75t_SL``), and it stops with an error when
+a port register lies outside its limits. The stream port registers are now within the
+specification's 30 ps at SS (see Insertion delay). Release 1.3 added
+``STATUS.SATURATED`` and mended the register port's read data under a cfg reset
+(interface document, sections Saturation flag and Resets).
 
-Pins, pin order, outline and port budgets are those of release 1.2. The block was placed
-and routed again, so every view changes, and a chip that took release 1.2's views must
-take the new LEF abstract, Liberty models, netlist, GDS and SPEF. The new Liberty models
-were not compared with release 1.2's entry by entry. The port slacks of release 1.3 are
-those under Port timing.
+Pins, pin order, outline, port budgets and RTL are those of release 1.3. The clock tree
+stage and the stages after it moved cells and routed every net again, so every view
+changes, and a chip that took release 1.3's views must take the new LEF abstract,
+Liberty models, netlist, GDS and SPEF. The LEF abstract differs from release 1.3's only
+in its two header lines and in the top edge of its obstructions, which moved from
+y = 104.081 to 104.009 um. The new Liberty models were not compared with release 1.3's
+entry by entry. The port slacks of release 1.4 are those under Port timing.
 
-The post-route ECO of eco-9 added 4 slew buffers on 3 nets and 23 hold buffers, and
-its routing ended with 0 violations. Release 1.2 signed off with 25.5 ps of setup at SS
-and 13.0 ps of hold at FF.
+The post-route ECO of eco-10 added 7 slew buffers on 6 nets and 6 hold buffers, 13 cells
+in all, and its one routing pass ended with 0 violations. Scan flops and chains are
+those of release 1.3. Release 1.3 signed off with 11.7 ps of setup at SS and 14.7 ps
+of hold at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.2 (eco-8, signoff-8)
      - Release 1.3 (eco-9, signoff-9)
+     - Release 1.4 (eco-10, signoff-10)
+   * - stream port registers at SS (limit 30 ps)
+     - -17.9 to +30.0 ps
+     - -19.1 to +17.7 ps
    * - clock slew at TT (limit 60 ps)
-     - 50.5 ps
      - 42.6 ps
+     - 42.3 ps
    * - signal slew, worst (limit 0.32 ns)
-     - 0.273 ns (FF)
      - 0.286 ns (FF, ``window/_21477_/A``)
+     - 0.275 ns (FF, ``window/_19121_/A1``)
    * - cell area
-     - 7,843.4 um2
      - 7,803.1 um2
+     - 7,795.4 um2
    * - wire length
-     - 378,931 um
      - 379,413 um
+     - 379,191 um
    * - logic cells (sign-off's count)
-     - 48,951
      - 48,943
-   * - scan flops
-     - 4,370
-     - 4,379
-   * - chains of 274 flops
-     - 0 and 1
-     - 0 to 10
-   * - chains of 273 flops
-     - 2 to 15
-     - 11 to 15
-
-The scan ports are unchanged, and chains 2 to 10 each hold one flop more than in
-release 1.2.
-
-``STATUS.SATURATED`` was first added by a functional ECO on release 1.2's layout, with
-its scripts and patches in ``eco/`` and its own configuration
-``signoff/fansipan_vaa_saturated.toml``. That ECO runs at commit cbe2e7c and is no longer
-part of the build. Its database (run saturated-1) was not released.
+     - 48,943
 
 Limitations
 -----------

@@ -920,15 +920,43 @@ eco-6), less about 5 ps.
      - at most 5.0 ps toward the early side
      - -20 ps
 
-eco-7, the first back end with these limits, moved the registers on copies that hang on the
-trunk-register root net by -10.8 to +12.4 ps, against at most +1.5 ps on copies elsewhere
-(runs/backend_fifth.rst). Its port registers stayed within -22.6 to +20.1 ps, and those
-of eco-8 (release 1.2) within -22.7 to +20.8 ps. On eco-9 (release 1.3) the stage ended
-with copies at +32.5 ps after its three late passes, and the routed port registers reached
-+30.01 ps, over the 30 ps budget (runs/release_1_3.rst). The limits have not yet been derived
-again with those moves. The ECO also times its result on its own extraction after the
-route, one corner a session, and starts another round from it while setup or hold
-misses (at most three rounds).
+The late step's copies load the net that feeds their parent, and with it that net's
+driver, a clock gate or a tree buffer. After each pass the stage sizes every such
+driver within its family (``ICGx4`` to ``ICGx8DC``, ``BUFx12`` to ``BUFx24``, at the
+tree's Vt) to the weakest master at which the registers on its copies meet the copy
+limit and no port register lies below the early limit, measured on its estimate for
+each size. After the late step it stops with an error when a port register lies
+outside one of the three limits. On eco-10 (release 1.4) one pass moved 65 output
+packer registers onto six copies under one clock gate, which went from ``ICGx4`` to
+``ICGx5p33DC``. The stage ended with the port registers from -19.5 to +20.6 ps of its
+mean (copies +20.6 ps, leaves +15.1 ps), and the routed ones lay from -19.1 to
++17.7 ps (runs/release_1_4.rst).
+
+Builds after eco-6 moved some registers further than the limits assume. On eco-7 the
+copies that hang on the trunk-register root net moved by -10.8 to +12.4 ps
+(runs/backend_fifth.rst). The two latest builds, measured the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Build
+     - On copies of the late step
+     - On the tree's own leaves and delay buffers
+   * - eco-9
+     - -6.3 to -2.2 ps
+     - -11.1 to +4.1 ps, the -11.1 ps on three registers of a trunk-register leaf at +8.2 ps
+   * - eco-10
+     - -3.5 to -2.1 ps
+     - -12.6 to +2.5 ps, the -12.6 ps on the same three registers, at +8.4 ps
+
+No register that moved further than assumed lay near a limit. The limits have not been
+derived again from these moves, so the routed figure of ``checks/clock_tree.tcl`` is the
+one judged.
+
+The ECO times its result on its own extraction after the route, one corner a
+session, and starts another round from it while setup or hold misses (at most three
+rounds).
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not eat into them, while the 30 ps skew limit does. The stream

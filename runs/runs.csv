@@ -73,3 +73,5 @@ groute-10,de11c4a,2026-12-24,global route,6.5,0.0,39.2 (SS) / 18.4 (FF),0,,22021
 droute-10,de11c4a,2026-12-24,detailed route,,,,0,0,22021,,nine router iterations to 0 violations (21578 4114 3481 188 17 3 2 2 0); 84 minutes at 8 threads
 final-10,de11c4a,2026-12-24,fill and GDS,18.5,0.0,34.8 (SS) / 8.8 (FF),0,0,22021,,flow's own extraction; checks/clock_tree.tcl with sign-off's extraction of this database: stream port registers -18.6 to +17.9 ps of the 274.2 ps mean
 eco-10,de11c4a,2026-12-25,post-route ECO (one round),18.6,0.0,35.7 (SS) / 13.7 (FF),,0,22021,,7 slew buffers in 6 nets and 6 hold buffers; 13 cells changed; 18 nets ending on a pin at a GCell line rerouted; 132 nets unrouted; routed on the first attempt (899 511 501 6 0); 49 minutes; views checked (15 passed) and committed
+signoff-10,fd3def8,2026-12-25,whole sign-off run on eco-10 (recorded),18.6,0.0,+11.0 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; IR 2.985% / 2.957%; power 67.41 mW; clock slew at TT 42.3 ps; own checks all pass: stream port registers -19.1 to +17.7 ps of the 274.6 ps mean
+release-1.4,40ec254,2026-12-25,signoff --release on eco-10,18.6,0.0,+11.0 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; rebuilt 3 of 3 and record 18 of 18; one build only, continued from release 1.3's build folder from the clock tree stage on

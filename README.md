@@ -8,101 +8,119 @@ several channels share, predicts the empty positions from their neighbors, and s
 filled grid to the angle-FFT engine, one cell every 256 cycles. The block is one flat level,
 `fansipan_vaa`, on ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with nine SRAM macros.
 
-![Finished layout of run eco-9](doc/images/final_layout.png)
+![Finished layout of run eco-10](doc/images/final_layout.png)
 
-Finished layout of run eco-9, the post-route ECO of release 1.3's build (flow and RTL of commit
-658c753, built from an empty build folder), a 219.834 x 100.170 um core, drawn from its DEF by
+Finished layout of run eco-10, the post-route ECO of release 1.4's build (RTL of commit
+658c753, flow of commit de11c4a), a 219.834 x 100.170 um core, drawn from its DEF by
 `make layout-image`. Ingress is blue, predictor orange, window red, output packer purple, grid
 writer and reader green, register port brown, macros dark grey, and fill, taps and the flow's
 buffers light grey.
 
-**Status: release 1.3 is not signed off. Sign-off passes, and one of the project's own checks
-misses by 0.01 ps.** Release 1.3 is a new layout of the whole block from RTL (run eco-9), which
-adds `STATUS.SATURATED` (bit 12) and mends the register port's read data under a cfg reset
-(section Release 1.3). Its whole sign-off run (signoff-9, on the files of commit 84a4b4a, recorded in
-runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not applicable: frozen,
-antenna, levels, faults, record`, with the rebuilt check passing on the committed views, and
-the release run on commit 1ca4e2a ended `SIGNOFF PASS fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with `rebuilt` and `record` among the passed checks (runs/release_1_3.rst). Setup, hold, clock and
-signal slew, DRC, LVS, IR drop, power, throughput, coverage and mutants pass at every corner in
-both modes. The project's own checks pass on the same database except the clock tree check:
-the stream port registers arrive from -17.9 to +30.0 ps of the mean core_clk arrival at SS,
-and the latest, `output_packer/entries[0].shifted[3]`, at +30.01 ps, against the
-specification's 30 ps (Clock structure; Budgets). That miss stands in signoff/pending.
+**Status: release 1.4 is signed off. One `make signoff` gave SIGNOFF PASS and every one of
+the project's own checks passed on its database.** Release 1.4 is the layout of release 1.3's RTL
+with a mended clock tree stage (section Release 1.4). Its whole sign-off run (signoff-10, on
+the files of commit fd3def8, recorded in runs/signoff.csv) ended `SIGNOFF PASS fansipan_vaa: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`, with the
+rebuilt check passing on the committed views, and the release run on commit 40ec254 ended
+`SIGNOFF PASS fansipan_vaa: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with `rebuilt` and `record` among the passed checks (runs/release_1_4.rst).
+Setup, hold, clock and signal slew, DRC, LVS, IR drop, power, throughput, coverage and
+mutants pass at every corner in both modes, and the project's own checks pass on the same
+database. The stream port registers arrive from -19.1 to +17.7 ps of the mean core_clk
+arrival at SS, against the specification's 30 ps (Clock structure; Budgets).
 
 Known weaknesses of this state:
 
-- The stream port register budget is missed by 0.01 ps (above). The output packer's port
-  registers hang on the clock tree stage's SLVT copies `port_clock_early_0` to `_5`, and the
-  stage already warned after its three late passes that the copies reached +32.5 ps against
-  its own limit of +23.5 ps. The fix belongs in the clock tree stage (flow/cts.tcl) and needs
-  the back end to run again from there; it was not tried.
-- Setup has +11.7 ps at SS (release 1.2: +25.5 ps), on the path from `m_axis_tready` into the
-  output packer. Hold at FF has +14.7 ps. `signoff help closing` notes that flat timing at a
-  chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the block alone.
+- The clock tree stage's port register limits were derived from the moves of eco-5 and
+  eco-6, from its estimate to sign-off's extraction. Later builds moved some registers
+  further (copies on the trunk-register root net up to +12.4 ps on eco-7, trunk-register
+  leaves up to 12.6 ps toward the early side on eco-10), on registers that were far from the
+  limits. The limits were not derived again, and only the routed check decides.
+- Setup has +18.6 ps at SS, inside the predictor's products. Hold has +11.0 ps at FF, on a
+  scan input into its first flop (release 1.3: +14.7 ps). `signoff help closing` notes that
+  flat timing at a chip's top read hold inside an ASAP7 block 4 to 6 ps worse than the block
+  alone.
 - IR drop has little margin: 2.985% on VDD and 2.957% on VSS against 3%. The figures use the
   locked macro power, 3 mW for every instance of `fakeram7_256x32`, because sign-off adds
   macro power by master and that master serves the six grid planes (2 mW each in the
   specification) and the cosine/sine table (3 mW), so each plane is counted 1 mW high. The
-  drop at 2 mW per plane was not measured on eco-9.
-- Release 1.3 was built once. Release 1.2 showed two builds equal at every stage at these
-  thread counts, but no second build of release 1.3 was made, and a build at another thread
+  drop at 2 mW per plane was not measured on eco-10.
+- Release 1.4 was built once, from release 1.3's build folder, whose stages up to scan its
+  stamps held unchanged. Release 1.2 showed two builds equal at every stage at these thread
+  counts, but no second build of release 1.3 or 1.4 was made, and a build at another thread
   count may give another layout, which the rebuilt check would read as a difference.
 - The ingress does not know the gap list, so a clipped channel that the channel table maps
   to a position that the gap table also lists sets `STATUS.SATURATED`, although the
   prediction replaces that position's plane sum. A clip of a channel that a later channel of
   the same cell overwrites also sets it (interface, Saturation flag).
-- The release 1.3 Liberty models were not held against release 1.2's entry by entry.
+- The Liberty models of releases 1.3 and 1.4 were not held against the models of the
+  release before them entry by entry.
 - The ECO reroutes nets whose wiring ends on a pin at a GCell line away from the pin's access
-  point (18 on eco-9), which removed the router's DRT-1231 stops of earlier releases: eco-9
+  point (18 on eco-10), which removed the router's DRT-1231 stops of earlier releases: eco-10
   routed on its first attempt. The check reads only each pin shape's preferred access point,
   so the retry loop of `flow/eco.sh` stays for a stop that it does not foresee.
-- Signal slew misses of the routed database are closed by the ECO (4 buffers in 3 nets on
-  eco-9) and not at their cause, since placement's repair sets no fanout limit.
+- Signal slew misses of the routed database are closed by the ECO (7 buffers in 6 nets on
+  eco-10) and not at their cause, since placement's repair sets no fanout limit.
 - Sign-off's mutation run still lists survivors 19 and 93 (18 and 93 in release 1.2, the
   same mutants under new numbers). The project's formal checks cover them, and the step that
   joins the three proven parts for mutant 19 is an argument, not a tool run.
 
 ## Targets and results
 
-Figures are from run eco-9 and its sign-off run signoff-9, on the RTL and flow of commit
-658c753, unless the run column says otherwise.
+Figures are from run eco-10 and its sign-off run signoff-10, on the RTL of commit 658c753
+and the flow of commit de11c4a, unless the run column says otherwise.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +11.7 ps | signoff slack on eco-9 |
-| hold at SS and FF, 8 ps | slack >= 0 | +14.7 ps worst over all corners (FF) | signoff slack on eco-9 |
-| clock slew at registers (ASAP7) | at most 60 ps at TT | 42.6 ps, 0 of 4,380 pins over | signoff clocks on eco-9 |
-| signal slew | at most 0.32 ns | 0.286 ns worst (FF) | signoff electrical on eco-9 |
-| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-9 |
-| static IR drop | at most 3% per rail | 2.985% on VDD, 2.957% on VSS (estimate: macro power is Liberty's plus the locked 3 mW per instance) | signoff ir on eco-9 |
-| power on the workload | reported | 67.4 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above; 27 mW of it is the macro allowance) | signoff power on eco-9 |
-| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 276.0 ps; stream port registers from -17.9 to +30.0 ps of the mean (+30.01 ps, **missed**, signoff/pending); skew 94.9 ps | checks/clock_tree.tcl on eco-9 |
-| SLVT share | at most 25% of cells | 5.60% (3,648 of 65,199 cells) | checks/slvt_share.tcl on eco-9 |
-| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-9, eco-9, signoff routing |
-| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the synthesized and the eco-9 netlist |
-| throughput | 256 cycles per cell | 256 | signoff bench on eco-9 |
-| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-9 |
-| size | about 50,000 placed cells | 48,943 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-9 |
-| coverage | 90% of lines and branches | 100% of 494 lines, 100% of 179 branches | signoff coverage on eco-9 |
-| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 19 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-9 |
+| setup at SS, 30 ps uncertainty (120 ps on cfg_clk) | slack >= 0 | +18.6 ps | signoff slack on eco-10 |
+| hold at SS and FF, 8 ps | slack >= 0 | +11.0 ps worst over all corners (FF) | signoff slack on eco-10 |
+| clock slew at registers (ASAP7) | at most 60 ps at TT | 42.3 ps, 0 of 4,380 pins over | signoff clocks on eco-10 |
+| signal slew | at most 0.32 ns | 0.275 ns worst (FF) | signoff electrical on eco-10 |
+| DRC and LVS | no error beyond a stock block's | drc (on the 51 of 253 windows that signoff samples) and lvs pass | signoff on eco-10 |
+| static IR drop | at most 3% per rail | 2.985% on VDD, 2.957% on VSS (estimate: macro power is Liberty's plus the locked 3 mW per instance) | signoff ir on eco-10 |
+| power on the workload | reported | 67.4 mW at TT from 46,530 to 48,322 ns of the workload run (estimate, as above; 27 mW of it is the macro allowance) | signoff power on eco-10 |
+| clock insertion and port-register skew at SS | below 300 ps, below 30 ps | mean 274.6 ps; stream port registers from -19.1 to +17.7 ps of the mean; skew 92.2 ps | checks/clock_tree.tcl on eco-10 |
+| SLVT share | at most 25% of cells | 5.61% (3,649 of 65,078 cells) | checks/slvt_share.tcl on eco-10 |
+| routing | signals on M1 to M7, no overflow | no overflow, 0 router violations, routing check passes | groute-10, eco-10, signoff routing |
+| predictor loop | at most 4 cycles | 4 register stages | checks/predictor_loop.tcl on the synthesized and the eco-10 netlist |
+| throughput | 256 cycles per cell | 256 | signoff bench on eco-10 |
+| outline | 2.2:1 at 52% starting utilization | 219.834 x 100.170 um core (2.195), 52.0%; die 23,422 um2 within the locked 23,400 to 23,444 | floorplan of commit 5a81d4c, signoff goals on eco-10 |
+| size | about 50,000 placed cells | 48,943 of the 100,000 planned by sign-off's count, 55,024 synthesized | signoff size on eco-10 |
+| coverage | 90% of lines and branches | 100% of 494 lines, 100% of 179 branches | signoff coverage on eco-10 |
+| mutants | 85% of all (26 of 30), 70% in control (14 of 20) | 29 of 30, 19 of 20; `make mutant-equivalence` proves survivor 93 equivalent at the ports, and shows survivor 19 unobservable with scan_en low in three proven parts joined by argument (runs/mutants.rst) | signoff mutants on eco-10 |
 
 The project's own checks ran on the same database in the same `make -k signoff`: the scan
-shift simulation on the eco-9 netlist (34 items passed), the four-state reset simulation in
-Icarus on the RTL (64 passed) and on the eco-9 netlist (65 passed), the predictor loop on the
-synthesized and on the eco-9 netlist (passed), the floorplan and scan check (25 passed, 1
+shift simulation on the eco-10 netlist (34 items passed), the four-state reset simulation in
+Icarus on the RTL (64 passed) and on the eco-10 netlist (65 passed), the predictor loop on the
+synthesized and on the eco-10 netlist (passed), the floorplan and scan check (25 passed, 1
 skipped because the starting utilization is judged on the floorplan database), the SLVT
 share (passed), the utilization and unit regions (7 passed, 3 skipped because the flow
-dissolves the unit groups before legalization), and the clock tree check (2 passed, the
-stream port register item failed as above). `make mutant-equivalence` on the same RTL passed
-its 7 items.
+dissolves the unit groups before legalization), and the clock tree check (3 passed).
+`make mutant-equivalence` passed its 7 items on the RTL of 658c753, which release 1.4 did
+not change; it was not run again for release 1.4.
 
-The window report (`make window-report`) on eco-9 with the sign-off run's SS parasitics gives
-16,749 window cells (1,536 flops) in a 105.0 x 79.4 um box, from (33.26, 2.16) to
-(138.29, 81.54) um, and +368.4 ps from a window read to the multiplier registers at SS.
+The window report (`make window-report`) on eco-10 with the sign-off run's SS parasitics gives
+16,751 window cells (1,536 flops) in a 105.0 x 79.4 um box, from (33.26, 2.16) to
+(138.29, 81.54) um, and +383.7 ps from a window read to the multiplier registers at SS.
 
 The window is built with `WINDOW_COLUMNS` = 12, the smallest allowed, because even that lands
 above 50,000 placed cells (runs/window_columns.rst).
+
+## Release 1.4
+
+Release 1.4 lays out release 1.3's RTL again from the clock tree stage on, with one change
+to that stage (flow/cts.tcl, de11c4a). Its late step moves late port registers onto copies
+of the buffer above their leaf, and those copies load the net that feeds that buffer. On
+release 1.3 they hung six `BUFx16f` inputs on one output packer clock gate, an `ICGx4`, and
+its registers reached +30.01 ps against the 30 ps budget. The stage now sizes each driver
+whose net gains copies to the weakest master of its family at which its copies' registers
+meet the stage's limit, and stops with an error when a port register stays outside a limit
+(specification, Clock structure). In run cts-10 that gate became an `ICGx5p33DC`, and the
+routed stream port registers lie from -19.1 to +17.7 ps of the mean (runs/release_1_4.rst).
+
+Pins, pin order, outline, ports, port budgets, placement and scan chains are those of
+release 1.3. The clock tree, the routing and the ECO's buffers changed, so a chip takes the
+LEF abstract, Liberty models, netlist, GDS and SPEF anew.
 
 ## Release 1.3
 
@@ -172,9 +190,9 @@ pending rows. eco-7 closes that item.
 
 `make views` writes the GDS, LEF abstract, netlist, SS and FF Liberty models, SPEF and SDC of
 the ECO database into build/views/, and `make check-views` compares them. The abstract and the
-two models in views/ are of run eco-9 (`make views-commit VIEWS_RUN=eco-9`, commit 84a4b4a),
-where the check passed its 15 items, and sign-off's rebuilt check in signoff-9 found them equal
-to the build's own views. Only one build of release 1.3 was made. Each Liberty model is written
+two models in views/ are of run eco-10 (`make views-commit VIEWS_RUN=eco-10`, commit fd3def8),
+where the check passed its 15 items, and sign-off's rebuilt check in signoff-10 found them equal
+to the build's own views. Only one build of release 1.4 was made. Each Liberty model is written
 in an OpenROAD session of its own corner, from the SDC less its driving cell. The integration
 notes describe them.
 
@@ -183,11 +201,12 @@ notes describe them.
 RTL freeze was declared on the RTL of commit 02f6138. The back-end runs of releases 1.0 to 1.2
 called for no RTL change. Release 1.3 changed the RTL twice, each for a reason named in its
 commit message: `STATUS.SATURATED`, a change request (2262bc6), and the read data hold
-register, for the failing cfg reset case of the bench (658c753). A later RTL change needs a
+register, for the failing cfg reset case of the bench (658c753). Release 1.4 did not change
+the RTL. A later RTL change needs a
 reason from a report, a review or a failing test. From freeze on, `make test`, and so CI, runs `signoff`'s coverage
 check (90% of lines and branches).
 
-The outline is fixed at freeze and did not change with release 1.3, in flow/floorplan.tcl and in the specification (Floorplan,
+The outline is fixed at freeze and did not change with releases 1.3 and 1.4, in flow/floorplan.tcl and in the specification (Floorplan,
 Outline): a **core of 219.834 x 100.170 um** and a **die of 224.154 x 104.490 um**, computed from
 the frozen netlist's 6,733 um2 of cells after scan replacement plus 4,716 um2 of macros, at 52%
 starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sites).
@@ -204,7 +223,7 @@ starting utilization and a 2.2:1 rectangle (2.195 after rounding to rows and sit
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | checks/ | the project's own checks (floorplan, scan, SLVT, utilization, predictor loop) |
 | eco/ | the functional ECO that first added `STATUS.SATURATED` on release 1.2's layout; outside the build and CI, it runs at commit cbe2e7c |
-| signoff/ | the sign-off configuration `fansipan_vaa.toml`, the ECO's configuration of cbe2e7c, their locked limits and the pending list |
+| signoff/ | the sign-off configuration `fansipan_vaa.toml`, the ECO's configuration of cbe2e7c and their locked limits |
 | doc/ | specification, interface, integration notes and design review (reStructuredText) |
 | runs/ | the run table (runs/runs.csv) and a record of each run that decided something |
 
