@@ -142,7 +142,7 @@ the routed database with sign-off's SS extraction, compared by
      - -12.6 to +2.5 ps
 
 The largest moves toward the early side, -11.1 ps on eco-9 and -12.6 ps on eco-10, are
-larger than the 5.0 ps that the early limit assumes (specification, Clock structure), but
+larger than the 5.0 ps that the early limit assumes (specification, Repair margins), but
 fell on the same three ingress event registers (``short_cell_event``,
 ``long_cell_event``, ``fragment_event``) of one trunk-register leaf, at +8.2 and +8.4 ps,
 far from that limit.

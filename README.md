@@ -115,7 +115,7 @@ release 1.3 they hung six `BUFx16f` inputs on one output packer clock gate, an `
 its registers reached +30.01 ps against the 30 ps budget. The stage now sizes each driver
 whose net gains copies to the weakest master of its family at which its copies' registers
 meet the stage's limit, and stops with an error when a port register stays outside a limit
-(specification, Clock structure). In run cts-10 that gate became an `ICGx5p33DC`, and the
+(specification, Repair margins). In run cts-10 that gate became an `ICGx5p33DC`, and the
 routed stream port registers lie from -19.1 to +17.7 ps of the mean (runs/release_1_4.rst).
 
 Pins, pin order, outline, ports, port budgets, placement and scan chains are those of
