@@ -259,6 +259,10 @@ module fansipan_vaa_tb;
   int ready_low_cycles = 0;
   int monitored_cycles = 0;
 
+  // Time of the edge that transfers one beat of a grid, for a measurement
+  int timed_sink_beat = -1;
+  real timed_beat_time = -1.0;
+
   function automatic void check_output_beat();
     int grid;
     int index;
@@ -282,6 +286,7 @@ module fansipan_vaa_tb;
                              grid, sink_beat, 2 * sink_beat, 2 * sink_beat + 1, m_axis_tdata, expected_data));
     if (m_axis_tlast !== (sink_beat == BEATS_PER_GRID - 1))
       report_error($sformatf("grid %0d beat %0d: m_axis_tlast is %b", grid, sink_beat, m_axis_tlast));
+    if (sink_beat == timed_sink_beat) timed_beat_time = $realtime;
     if (sink_beat == BEATS_PER_GRID - 1) begin
       void'(expected_grids.pop_front());
       grids_received++;
@@ -1834,6 +1839,88 @@ module fansipan_vaa_tb;
     enable_block(what);
   endtask
 
+  // A core reset against a clipped prediction. The predictor reports a clipped
+  // prediction in cycle A + 4, and the beat that carries the position appears on
+  // m_axis no earlier than cycle A + 6 (specification, Saturation flag), so the
+  // report lies a few edges before the transfer of that beat. The bench takes
+  // the count of edges from the accepting edge of the cell's last beat to that
+  // transfer from a pass without reset, and then lets the synchronized reset act
+  // (at the 3rd edge after the pin falls) from 1 to PREDICT_RESET_EDGES edges
+  // before the transfer, which spans the report cycle and the cycles around it.
+  // A core reset clears the bit and a clip in a cell that it cuts is lost
+  // (interface, Saturation flag), so after every pass STATUS must read IDLE
+  // with the bit clear. A pass without reset at the end must give the same
+  // count, or the reset passes may have missed the report cycle.
+  localparam int PREDICT_RESET_EDGES = 12;
+
+  // Sends one cell with an idle cycle before each beat; returns at the falling
+  // edge after the accepting edge of its last beat, whose time it gives
+  task automatic saturated_send_timed(int cell_index, output real accept_time);
+    int first_beat = int'(cell_list[cell_index][15:0]);
+    int beat_count = int'(cell_list[cell_index][31:16]);
+    for (int beat = 0; beat < beat_count; beat++) begin
+      source_idle(1);
+      source_offer(input_beats[first_beat + beat]);
+    end
+    accept_time = $realtime;
+    expected_grids.push_back(grid_of_cell(cell_index));
+    source_idle(1);
+  endtask
+
+  // A pass without reset: the edges from the last beat's accepting edge to the
+  // transfer of the given output beat, and the bit set by the cell
+  task automatic saturated_timing_pass(int cell_index, int beat, string what, output int edges);
+    real accept_time;
+    timed_sink_beat = beat;
+    timed_beat_time = -1.0;
+    saturated_send_timed(cell_index, accept_time);
+    wait_grids_out(what);
+    timed_sink_beat = -1;
+    if (timed_beat_time < 0.0) abort_run($sformatf("%s: output beat %0d was never transferred", what, beat));
+    edges = $rtoi((timed_beat_time - accept_time) / core_period_ns + 0.5);
+    wait_core_cycles(SATURATED_SETTLE_CYCLES);
+    saturated_expected = SATURATED_SET;
+    status_expect(32'h0000_1004, {what, ": the prediction sets SATURATED"});
+  endtask
+
+  task automatic saturated_prediction_resets();
+    int cell_index = -1;
+    int beat;
+    int edges;
+    int edges_after;
+    real accept_time;
+    for (int index = 0; index < cell_count; index++) begin
+      if (cell_index < 0 && int'(cell_list[index][35:32]) == KIND_NORMAL && saturated_list[index][7:4] == 4'b1000)
+        cell_index = index;
+    end
+    if (cell_index < 0) abort_run("saturated: the case needs a normal cell whose only counted clip is a prediction");
+    beat = int'(saturated_list[cell_index][18:12]);
+
+    saturated_core_reset("saturated: reset before the timing pass");
+    saturated_timing_pass(cell_index, beat, "saturated: timing pass", edges);
+    if (edges - PREDICT_RESET_EDGES - 4 < 0)
+      abort_run($sformatf("saturated: output beat %0d left %0d edges after the last beat, too early for the reset passes",
+                          beat, edges));
+
+    // Each pass starts, as the timing pass did, right after a reset and an enable
+    saturated_core_reset("saturated: reset after the timing pass");
+    for (int lead = 1; lead <= PREDICT_RESET_EDGES; lead++) begin
+      saturated_send_timed(cell_index, accept_time);
+      repeat (edges - lead - 4) @(posedge core_clk);
+      saturated_core_reset($sformatf("saturated: reset acting %0d edges before output beat %0d, which left %0d edges after the last beat",
+                                     lead, beat, edges));
+    end
+    saturated_timing_pass(cell_index, beat, "saturated: timing pass after the resets", edges_after);
+    if (edges_after != edges)
+      report_error($sformatf("saturated: output beat %0d left %0d edges after the last beat, then %0d: the reset passes may have missed the report cycle",
+                             beat, edges, edges_after));
+    $display("saturated: core reset acting 1 to %0d edges before output beat %0d (position %0d), which leaves %0d edges after the cell's last beat",
+             PREDICT_RESET_EDGES, beat, 2 * beat, edges);
+    core_reset_pulse(6);
+    saturated_expected = SATURATED_CLEAR;
+    status_expect(32'h0000_0001, "saturated: STATUS after the prediction resets");
+  endtask
+
   task automatic run_saturated();
     logic [31:0] value;
     int sweep_cell = -1;
@@ -1861,6 +1948,10 @@ module fansipan_vaa_tb;
     core_reset_pulse(6);
     saturated_expected = SATURATED_CLEAR;
     status_expect(32'h0000_0001, "saturated: STATUS after a core reset");
+    check_quiet_starts();
+
+    // Core resets at and around the report of a clipped prediction
+    saturated_prediction_resets();
     check_quiet_starts();
 
     // A cut cell and its fragment with a clip on beat 0 of each, then the same
