@@ -1012,7 +1012,9 @@ whether it is normal, short, long, cut by a core reset, or the fragment after on
    * - ``+test=saturated``
      - ``STATUS.SATURATED`` from the ``saturated_*`` cases: a clip only in a
        discarded first cell, the same clip in a first cell of 96 beats, and clips
-       only in plane-3 channels.
+       only in plane-3 channels. A core reset acting 1 to 12 ``core_clk`` edges
+       before the output beat of a clipped prediction, timed from a pass without
+       reset, must leave the bit clear.
    * - ``+test=core_reset``
      - ``core_rst_n`` in mid-cell (the cut cell and its fragment), during each
        phase of a register write and read, and an access in the first cycle after

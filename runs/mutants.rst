@@ -224,6 +224,32 @@ passes the workload run, which has no short cells. Control 18 fails both, with
      - not run
      - proofs fail with counterexamples, and the testbench catches both
 
+A lost reset outside the draw
+-----------------------------
+
+A one-line fault that the draw does not hold escaped the tests of commit 1d456b5:
+``rtl/vaa_predictor.sv`` line 391, ``predict_enable <= 1'b0;`` in the reset branch of the
+stage valids, replaced by an empty statement. Built outside the repository with the fault,
+the testbench of that commit ended BENCH PASS in all 12 runs (the sign-off command's
+Verilator options), and so did the read-side unit bench, the only unit bench that holds the
+predictor. ``predict_enable`` is the window-write
+enable of a prediction and, with the registered clip flag, forms the predictor's saturation
+report. Without its reset it keeps its value through a core reset. A core reset whose first
+edge in the core ends the report cycle of a clipped prediction then leaves the report on, and
+the register port sets ``STATUS.SATURATED`` at the edge that releases the reset, although the
+reset cut the cell (interface, Saturation flag). No run reset the core in the few cycles
+around a prediction's report.
+
+The saturated run now times that report from the outside. In a pass without reset it counts
+the edges from the accepting edge of the last beat of the cell whose only counted clip is a
+prediction to the transfer of the output beat that carries the predicted position (beat 106,
+234 edges), then lets the core reset act 1 to 12 edges before that transfer, one pass each,
+and reads ``STATUS`` after every reset (commit d5b9430). With the fault, built with the run's
+Verilator command outside the repository, the run fails at the pass that acts 3 edges before
+the beat: ``STATUS reads 00001001, expected 00000001``, then BENCH FAIL with 8 errors. Without
+it the run ends BENCH PASS in 125 us of simulated time (113 us before). The RTL was not
+changed.
+
 What was not checked
 --------------------
 
