@@ -75,3 +75,10 @@ final-10,de11c4a,2026-12-24,fill and GDS,18.5,0.0,34.8 (SS) / 8.8 (FF),0,0,22021
 eco-10,de11c4a,2026-12-25,post-route ECO (one round),18.6,0.0,35.7 (SS) / 13.7 (FF),,0,22021,,7 slew buffers in 6 nets and 6 hold buffers; 13 cells changed; 18 nets ending on a pin at a GCell line rerouted; 132 nets unrouted; routed on the first attempt (899 511 501 6 0); 49 minutes; views checked (15 passed) and committed
 signoff-10,fd3def8,2026-12-25,whole sign-off run on eco-10 (recorded),18.6,0.0,+11.0 (worst corner),0,0,22021,,SIGNOFF PASS: 29 passed; IR 2.985% / 2.957%; power 67.41 mW; clock slew at TT 42.3 ps; own checks all pass: stream port registers -19.1 to +17.7 ps of the 274.6 ps mean
 release-1.4,40ec254,2026-12-25,signoff --release on eco-10,18.6,0.0,+11.0 (worst corner),0,0,22021,,SIGNOFF PASS: 30 passed; rebuilt 3 of 3 and record 18 of 18; one build only, continued from release 1.3's build folder from the clock tree stage on
+synth-11 to place-11,e41a0ca,2026-12-26,synthesis to detailed placement (clean build),-7.3,-7.3,,,,22021,58456,"second build of release 1.4, from an empty build folder at THREADS 8 and PLACE_THREADS 8 by make signoff; synth 164 s, gpl 564 s, place 127 s; figures equal to place-9"
+cts-11,e41a0ca,2026-12-26,clock tree (clean build),12.6,0.0,,,,22021,62661,"387 s; gate output_packer/entries[1].entry_gate sized ICGx4 to ICGx5p33DC, copies +20.6 ps, earliest port register -19.5 ps, as cts-10"
+groute-11,e41a0ca,2026-12-26,global route (clean build),6.5,0.0,,0,,22021,65065,1014 s; 482453 um of global wire as groute-10
+droute-11,e41a0ca,2026-12-26,detailed route (clean build),,,,0,0,22021,,nine router iterations to 0 violations (21578 4114 3481 188 17 3 2 2 0) as droute-10; 97 minutes at 8 threads beside a CI run
+final-11,e41a0ca,2026-12-26,fill and GDS (clean build),18.5,0.0,34.8 (SS) / 8.8 (FF),0,0,22021,,flow's own extraction; equal to final-10
+eco-11,e41a0ca,2026-12-26,post-route ECO (one round; clean build),18.6,0.0,35.7 (SS) / 13.7 (FF),,0,22021,,"routed on attempt 1; 3707 s; views equal to the committed views of eco-10 (sign-off's rebuilt check) and the layout picture drawn from its DEF byte-equal to eco-10's"
+signoff-11,e41a0ca,2026-12-26,whole sign-off run on eco-11 (recorded; testbench with the core resets against a clipped prediction),18.6,0.0,+11.0 (worst corner),0,0,22021,,"SIGNOFF PASS: 29 passed; rebuilt 3 of 3; --record left runs/signoff.csv unchanged; IR 2.985% / 2.957%; power 67.41 mW; clock slew at TT 42.3 ps; mutants 29 of 30 and 19 of 20; own checks all pass"

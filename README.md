@@ -29,6 +29,16 @@ mutants pass at every corner in both modes, and the project's own checks pass on
 database. The stream port registers arrive from -19.1 to +17.7 ps of the mean core_clk
 arrival at SS, against the specification's 30 ps (Clock structure; Budgets).
 
+After release 1.4 the testbench's saturated run gained core resets against a clipped
+prediction (commit d5b9430; runs/mutants.rst, A lost reset outside the draw); the RTL and the
+flow did not change. A second build of the whole flow from an empty build folder (runs
+synth-11 to eco-11, commit e41a0ca, same thread counts) and its whole sign-off run with that
+testbench (signoff-11, `make signoff SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS
+fansipan_vaa: 29 passed`, with every own check passing, the rebuilt check passing on the
+committed views of eco-10, every sign-off figure equal to signoff-10's (runs/signoff.csv
+unchanged by the record), and the layout picture drawn from eco-11's DEF byte-equal to the
+one above. The release run was not repeated on this testbench.
+
 Known weaknesses of this state:
 
 - The clock tree stage's port register limits were derived from the moves of eco-5 and
@@ -45,10 +55,13 @@ Known weaknesses of this state:
   macro power by master and that master serves the six grid planes (2 mW each in the
   specification) and the cosine/sine table (3 mW), so each plane is counted 1 mW high. The
   drop at 2 mW per plane was not measured on eco-10.
-- Release 1.4 was built once, from release 1.3's build folder, whose stages up to scan its
-  stamps held unchanged. Release 1.2 showed two builds equal at every stage at these thread
-  counts, but no second build of release 1.3 or 1.4 was made, and a build at another thread
-  count may give another layout, which the rebuilt check would read as a difference.
+- Release 1.4 was first built from release 1.3's build folder (eco-10). A second build
+  from an empty build folder at the same thread counts (eco-11) gave views that pass the
+  rebuilt check against eco-10's, equal sign-off figures and a byte-equal layout picture;
+  the stage databases and GDS of the two builds were not compared, since eco-10's build
+  folder was not kept on this machine. Release 1.2 showed two builds equal at every stage
+  at these thread counts. A build at another thread count may give another
+  layout, which the rebuilt check would read as a difference.
 - The ingress does not know the gap list, so a clipped channel that the channel table maps
   to a position that the gap table also lists sets `STATUS.SATURATED`, although the
   prediction replaces that position's plane sum. A clip of a channel that a later channel of
@@ -68,7 +81,8 @@ Known weaknesses of this state:
 ## Targets and results
 
 Figures are from run eco-10 and its sign-off run signoff-10, on the RTL of commit 658c753
-and the flow of commit de11c4a, unless the run column says otherwise.
+and the flow of commit de11c4a, unless the run column says otherwise. The second build's
+sign-off run signoff-11 (eco-11, testbench of commit d5b9430) gave the same figures.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
