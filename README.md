@@ -255,7 +255,7 @@ runs the model tests, the check of the generated cases, the documents' check, th
 benches, `signoff run signoff/fansipan_vaa.toml --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its sanity assertions, `signoff run --early` on that database,
 and the floorplan and scan check. A CI run (.ci/run from a fresh clone with an empty HOME) on
-commit 43c058c passed all 8 sections in 958 s.
+commit ed0b412 passed all 8 sections in 1010 s.
 
 | command | what it does |
 | --- | --- |
