@@ -66,6 +66,10 @@ Known weaknesses of this state:
   to a position that the gap table also lists sets `STATUS.SATURATED`, although the
   prediction replaces that position's plane sum. A clip of a channel that a later channel of
   the same cell overwrites also sets it (interface, Saturation flag).
+- The saturated run's core resets against a clipped prediction are timed from a pass
+  without reset, on the premise that the block's timing after a reset and an enable repeats
+  for the same cell. A last pass without reset checks that premise, but only for the one
+  output beat that the passes are timed from.
 - The Liberty models of releases 1.3 and 1.4 were not held against the models of the
   release before them entry by entry.
 - The ECO reroutes nets whose wiring ends on a pin at a GCell line away from the pin's access
